@@ -1,0 +1,37 @@
+# ==========================================================================
+# fcu_slice.toml : sign-off configuration of the slice
+# ==========================================================================
+
+include = "signoff/fcu_slice.limits.toml"
+design  = "designs/fcu_slice.json"
+
+# --------------------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x64"
+
+# --------------------------------------------------------------------------
+# Port budgets
+# --------------------------------------------------------------------------
+# The slice's L2 write and lookup pins lie within 30 um of their die-edge
+# ports, so they get the top's 380 ps plus 30 ps of top wire. Every other
+# port is driven or read by a top register in the spine.
+
+[[timing.port]]
+name      = ["l2w_*", "lkp_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.410]
+output_ns = [0.0, 0.410]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0

@@ -1,0 +1,20 @@
+// ==========================================================================
+// ICGx1_ASAP7_75t_L.sv : simulation model of the ASAP7 clock gate
+// ==========================================================================
+
+module ICGx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK) enable_latch = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule

@@ -187,8 +187,11 @@ offset   name            kind  dom  fields
 0x03C    CLEAR_VALUE7    rw    cfg  [31:0] clear-value table entry 7
 =======  ==============  ====  ===  ==============================================
 
-Every field resets to 0 when its domain is reset. STATUS.idle is high when no
-clear is outstanding and no L2 write is in flight in any slice.
+Every writable field resets to 0 when its domain is reset. Bits outside the
+listed fields read 0 and ignore writes, and a read of BIST_CTRL returns 0.
+STATUS.idle is high when no clear is outstanding and no L2 write is in
+flight in any slice. A clear is outstanding from its acceptance until its
+completion is taken.
 STATUS.bist_done and BIST_FAIL hold the result of the last BIST run until
 the next start. A start written while STATUS.idle is low, or while BIST runs,
 is refused: the write returns SLVERR and STATUS.bist_refused is set until the
@@ -273,14 +276,17 @@ this is the open item of the bank-cost target (specification, section 6.4).
 
 BIST starts only while STATUS.idle is high. While it runs, ``cmd_ready`` and
 ``l2w_ready`` are low, and lookups return with ``lkp_state_valid`` low. It
-runs March C- on the 32 SRAMs at once and takes about 2,600 cycles. A clear offered
+runs March C- on the 32 SRAMs at once, 2,560 accesses in each bank, and
+takes effect within 16 cycles of the accepted start. A clear offered
 while BIST runs waits and is accepted after it.
 
 5 Resets
 ========
 
-Each reset is synchronous to its own clock and acts after two cycles of that
-clock. The outcome of a reset of each domain alone is listed below.
+Each reset is synchronous to its own clock. Ports accept nothing from the
+third cycle after the first clock edge that samples the reset asserted, and
+accept again from the third cycle after the first edge that samples it
+released. The outcome of a reset of each domain alone is listed below.
 
 ======================  ====================================  ======================================
 event                   core domain                           configuration domain
@@ -298,8 +304,9 @@ cfg_rst_n alone         traffic continues, judged against     registers return t
 both                    as core_rst_n alone                   as cfg_rst_n alone
 ======================  ====================================  ======================================
 
-Ports accept again in the first cycle after the reset ends. cfg_clk keeps
-running during a reset of either domain alone. While both resets are
-asserted, cfg_clk stops. It restarts when either ends, and the unit then
-holds both domains in reset for 8 more core_clk cycles, so that the
-configuration domain sees four cfg_clk edges in reset.
+cfg_clk keeps running during a reset of either domain alone. While both
+resets are asserted, cfg_clk stops within 10 core_clk cycles. It restarts
+when either ends, and the unit then holds both domains in reset for 8 more
+core_clk cycles, so that the configuration domain sees four cfg_clk edges in
+reset. After both resets are released together, the ports accept again within
+24 core_clk cycles.

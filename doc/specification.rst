@@ -64,12 +64,15 @@ tied to ``scan_en``, and cfg_clk runs at the scan clock of 10 ns.
 
 ``core_rst_n`` and ``cfg_rst_n`` are active low and synchronous to their own
 clock. Each is taken through two registers and distributed from there as
-registered copies, one per unit. Every ready is cleared from a copy one stage
+registered copies, and each unit registers its copy once more, so a reset
+acts on the logic three cycles after it is sampled. Every ready is cleared from a copy one stage
 ahead of the logic behind it, so no port accepts a transfer in the cycle in
 which that logic enters reset.
 
-The divider's enable toggle is reset only while both resets are asserted, so
-a reset of one domain alone neither stops nor speeds cfg_clk. While both are
+The divider's enable toggle is reset only while both resets are asserted and
+the configuration domain's reset copy has been asserted, so a reset of one
+domain alone neither stops nor speeds cfg_clk, and the register block has
+seen its reset before cfg_clk stops. While both are
 asserted cfg_clk stops. When the toggle leaves reset, the divider holds both
 internal resets asserted for 8 more core_clk cycles, which gives the
 configuration domain four cfg_clk edges in reset. A release of both resets
@@ -314,8 +317,10 @@ buffer with its last access, so lookups merge it until it has landed.
 ----------------
 
 Each bank takes one access per cycle. A lookup has the highest priority and
-is always granted. Next come the write-backs of reads in flight. The write
-unit and the walker then alternate when both request.
+is always granted. Next come the write-backs of reads in flight, then the
+write unit, then the walker. The walker is served first after it has lost
+three cycles to the write unit, so that writes to one bank cannot stop its
+sweep. A turn that the walker cannot use passes to the write unit.
 
 4.8 Lookup
 ----------
@@ -393,9 +398,12 @@ LOOKUP_LATENCY is 5 cycles, within the limit of 7.
 ----------
 
 A slice accepts one write per cycle while the write buffer drains as fast.
-In the power virus, every write hits a full-window clear in its bank and is
-placed in one access, except a second write to a word, which is read and
-written back.
+The write unit places writes in order, one per cycle at best. A write waits
+while a lookup takes its bank, and a second write to a word is read and
+written back. In the power virus, with lookups to random tiles in every
+cycle, the slice accepts about 0.53 writes per cycle (bench run
+test=workload). This falls short of the full write rate and is an open
+item.
 
 6.4 Bank cost of a read-modify-write
 ------------------------------------

@@ -246,7 +246,7 @@ O14   two clears over disjoint ranges                      completed in acceptan
 4.2 Flow control and stalls
 ---------------------------
 
-Each slice holds at most SB_DEPTH = 16 open clear ranges. A clear is accepted
+Each slice holds at most SB_DEPTH = 12 open clear ranges. A clear is accepted
 only when every slice has an entry reserved for it, so a clear waits at
 ``cmd_ready`` while any slice has SB_DEPTH ranges open or reserved, and also
 while 32 commands are outstanding. A slice whose part of a clear is empty

@@ -30,7 +30,7 @@ listed below.
 ==============  =====  ======================================================
 parameter       value  meaning
 ==============  =====  ======================================================
-SB_DEPTH        16     open clear ranges per slice (8 to 24 allowed)
+SB_DEPTH        12     open clear ranges per slice (8 to 24 allowed)
 TRACK_DEPTH     32     outstanding clear commands
 WBUF_DEPTH      4      L2 writes buffered per slice after the order point
 LOOKUP_LATENCY  5      cycles from lookup request to result

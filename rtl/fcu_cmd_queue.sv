@@ -3,7 +3,7 @@
 // ==========================================================================
 
 module fcu_cmd_queue #(
-  parameter int SB_DEPTH = 16
+  parameter int SB_DEPTH = 12
 ) (
   input  logic        clk,
   input  logic        scan_en,

@@ -3,7 +3,7 @@
 // ==========================================================================
 
 module fcu_l2_write #(
-  parameter int SB_DEPTH   = 16,
+  parameter int SB_DEPTH   = 12,
   parameter int WBUF_DEPTH = 4
 ) (
   input  logic                                clk,

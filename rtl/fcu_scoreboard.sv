@@ -3,7 +3,7 @@
 // ==========================================================================
 
 module fcu_scoreboard #(
-  parameter  int SB_DEPTH = 16,
+  parameter  int SB_DEPTH = 12,
   localparam int INDEX    = $clog2(SB_DEPTH)
 ) (
   input  logic                         clk,

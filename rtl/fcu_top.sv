@@ -47,7 +47,7 @@ module fcu_top (
 );
 
   // equal to the slice's own default
-  localparam int SB_DEPTH = 16;
+  localparam int SB_DEPTH = 12;
 
   logic             cfg_clk;
   logic             core_hold_rst_n;

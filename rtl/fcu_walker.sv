@@ -3,7 +3,7 @@
 // ==========================================================================
 
 module fcu_walker #(
-  parameter  int SB_DEPTH   = 16,
+  parameter  int SB_DEPTH   = 12,
   parameter  int WBUF_DEPTH = 4,
   localparam int INDEX      = $clog2(SB_DEPTH)
 ) (

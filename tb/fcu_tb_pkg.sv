@@ -11,7 +11,7 @@ package fcu_tb_pkg;
   localparam int SLICE_TILES    = 16384;
   localparam int WINDOW_TILES   = 262144;
   localparam int LOOKUP_LATENCY = 5;
-  localparam int SB_DEPTH       = 16;
+  localparam int SB_DEPTH       = 12;
   localparam int TRACK_DEPTH    = 32;
 
   // --------------------------------------------------------------------------

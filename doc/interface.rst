@@ -85,8 +85,8 @@ this unit (section 2.1).
 --------------
 
 One completion is returned for every accepted clear command, in the order in
-which the commands were accepted. A completion is returned only after every
-tile of the clipped range holds the clear's state code in the SRAMs.
+which the commands were accepted. A completion is returned only after the
+clear has reached every tile of its clipped range in the SRAMs.
 
 ==============  ==========  =================================================
 bits            field       meaning
@@ -258,7 +258,9 @@ buffer is full, in these cases:
 - an older open range that covers the write's word is not yet the range being
   swept in that bank;
 - the write's word is being read and written back by the sweep;
-- its bank is taken by lookups in every cycle.
+- its bank is taken by lookups in every cycle;
+- an older write waits, because writes are placed in order;
+- the write before it went to the same word, for one cycle.
 
 A lookup never waits. A stream of lookups to one bank in every cycle stops
 the sweep and the writes of that bank until it ends.

@@ -255,10 +255,11 @@ when the range has no word in that bank. Local chunk c = tile[13:4] is word
 c[9:2] of bank c[1:0]. A word of the range is whole when all 16 of its tiles
 lie in the range, else partial.
 
-An entry retires when all four flags are set. Banks finish ranges in order,
-so entries retire in order from the head of the ring. One entry retires per
-cycle at most, and the retirement is sent to the top as ``ret_valid`` with
-its slot.
+Only the head entry retires, when all four of its flags are set. A bank can
+finish a younger range while another bank still sweeps an older one, so a
+younger entry with all flags set waits for the older ones (section 11). One
+entry retires per cycle at most, and the retirement is sent to the top as
+``ret_valid`` with its slot.
 
 4.5 Walker
 ----------
@@ -277,14 +278,17 @@ last. For each word:
 
 The pointer passes a word at the end of the cycle of its last access. After
 the last word the bank sets the entry's flag, clears its 256 done bits and
-takes the next entry. A done bit set in the same cycle as that change is
-dropped. A range is swept in bank b at word a when the entry's flag for b is
+takes the next entry with no idle cycle. A range is swept in bank b at word a when the entry's flag for b is
 set, or when it is the bank's active range and the pointer has passed a or
 done bit a is set.
 
-The done bits of a bank belong to its active range. Done bit a is set when a
-write younger than the range is placed in word a. It tells the walker to skip
-the word, and tells lookups and writes that the SRAM holds the clear.
+The done bits of a bank belong to its active range. Done bit a is set at the
+end of the last access of a write younger than the range that is placed in
+word a. It tells the walker to skip the word, and tells lookups and writes
+that the SRAM holds the clear. When the bank changes range between a write's
+check and its last access, the write is still placed as decided but sets no
+done bit, because the new range is younger than the write and waits for it
+(section 11).
 
 4.6 Write unit
 --------------
@@ -487,3 +491,53 @@ is shared as 0.8% (5.0 mV) for the slice, from its M6 pins to its cells, and
 1.6% (10.1 mV) for the top, from the bumps to the slice pins. Each SRAM
 counts as 3.5 mW, an estimate, and every IR and power figure that rests on
 it is an estimate.
+
+11 Model checking
+=================
+
+The ordering rules were model-checked with rumur before the slice RTL was
+written, in two models that ``make model`` runs. Each is checked at the
+smallest size at which requests collide, and each finishes in about two
+minutes on four threads. The sizes are listed below.
+
+=============  ===============================================  ==========
+model          size                                             states
+=============  ===============================================  ==========
+messages       2 slices of 2 tiles, SB_DEPTH 2, 3 tracker       26,795,928
+               slots, 1 buffered write, 3 clears, 2 writes,
+               1 lookup
+pipeline       SB_DEPTH 2, 2 buffered writes, 2 banks of 2      2,977,267
+               words of 2 tiles, 2-bit states, 3 clears, 2
+               writes, 2 lookups
+=============  ===============================================  ==========
+
+The message model checks completion order and status, that a command
+completes only after its range has left every slice, lookups, the final tile
+state and freedom from deadlock. It leaves out cycle timing, arbitration,
+splitting and clipping, the clear-value table, BIST, resets and scan. The
+pipeline model follows one slice cycle by cycle. It checks every lookup and
+the final SRAM contents against acceptance order, that no older write is
+still buffered when a younger clear reaches its tile, and freedom from
+deadlock once traffic stops. It leaves out address decode, empty subranges,
+BIST, resets and scan, and keeps only the last of the delay stages ahead of
+the order point.
+
+The pipeline model found two faults in the first version of this
+specification, and both rules above were changed.
+
+- Ranges can finish out of order. A write held in bank 0 delays a clear's
+  word there while bank 1 finishes that clear and a younger one that has no
+  word in bank 0. Retiring any finished entry then breaks the ring, so only
+  the head retires (4.4).
+- A done bit can belong to the wrong range. A write checked in the cycle in
+  which its bank finishes a range is placed after the next range has become
+  active, and its done bit makes that range skip the word. The write now
+  sets no done bit in that case (4.5).
+
+Where the specification left a choice, the models take the rules that the
+RTL follows: one retirement per cycle, the done bit set with the write's
+last access, a write checked only when the access stage is free, and a
+walker pointer loaded with the next range's first word in the cycle in
+which the bank finishes. Each counterexample is repeated as a bench case in
+run test=order.
+

@@ -59,10 +59,15 @@ module fcu_top (
   logic             intake_reset_n;
   logic             tracker_reset_n;
   logic             regs_core_reset_n;
-  logic [2:0]       cfg_reset_n;
+  logic [1:0]       cfg_reset_n;
   logic             regs_reset_n;
   logic             intake_cfg_reset_n;
-  logic             divider_cfg_reset_n;
+  logic             cfg_live;
+  logic             regs_awready;
+  logic             regs_wready;
+  logic             regs_bvalid;
+  logic             regs_arready;
+  logic             regs_rvalid;
 
   logic             cfg_unit;
   logic [13:0]      cfg_window;
@@ -116,12 +121,12 @@ module fcu_top (
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n),
     .cfg_rst_n        (cfg_rst_n),
-    .cfg_reset_copy_n (divider_cfg_reset_n),
     .scan_en          (scan_en),
     .cfg_clk          (cfg_clk),
     .cfg_phase        (cfg_phase),
     .core_hold_rst_n  (core_hold_rst_n),
-    .cfg_hold_rst_n   (cfg_hold_rst_n)
+    .cfg_hold_rst_n   (cfg_hold_rst_n),
+    .cfg_live         (cfg_live)
   );
 
   // Every unit registers its copy once more for its own logic, and clears
@@ -142,7 +147,7 @@ module fcu_top (
   assign regs_core_reset_n = core_reset_n[18];
 
   fcu_reset_sync #(
-    .COPIES (3)
+    .COPIES (2)
   ) u_cfg_reset (
     .clk        (cfg_clk),
     .reset_in_n (cfg_hold_rst_n),
@@ -151,7 +156,6 @@ module fcu_top (
 
   assign regs_reset_n        = cfg_reset_n[0];
   assign intake_cfg_reset_n  = cfg_reset_n[1];
-  assign divider_cfg_reset_n = cfg_reset_n[2];
 
   // --------------------------------------------------------------------------
   // Registers
@@ -165,19 +169,19 @@ module fcu_top (
     .cfg_early_reset_n  (regs_reset_n),
     .core_early_reset_n (regs_core_reset_n),
     .axi_awvalid        (axi_awvalid),
-    .axi_awready        (axi_awready),
+    .axi_awready        (regs_awready),
     .axi_awaddr         (axi_awaddr),
     .axi_wvalid         (axi_wvalid),
-    .axi_wready         (axi_wready),
+    .axi_wready         (regs_wready),
     .axi_wdata          (axi_wdata),
     .axi_wstrb          (axi_wstrb),
-    .axi_bvalid         (axi_bvalid),
+    .axi_bvalid         (regs_bvalid),
     .axi_bready         (axi_bready),
     .axi_bresp          (axi_bresp),
     .axi_arvalid        (axi_arvalid),
-    .axi_arready        (axi_arready),
+    .axi_arready        (regs_arready),
     .axi_araddr         (axi_araddr),
-    .axi_rvalid         (axi_rvalid),
+    .axi_rvalid         (regs_rvalid),
     .axi_rready         (axi_rready),
     .axi_rdata          (axi_rdata),
     .axi_rresp          (axi_rresp),
@@ -191,6 +195,14 @@ module fcu_top (
     .bist_start         (bist_start),
     .bist_block         (bist_block)
   );
+
+  // The register block has no clock while both resets are asserted, so its
+  // handshakes are held low until the reset extension has reset it.
+  assign axi_awready = regs_awready & cfg_live;
+  assign axi_wready  = regs_wready & cfg_live;
+  assign axi_bvalid  = regs_bvalid & cfg_live;
+  assign axi_arready = regs_arready & cfg_live;
+  assign axi_rvalid  = regs_rvalid & cfg_live;
 
   // --------------------------------------------------------------------------
   // Clear path

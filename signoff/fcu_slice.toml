@@ -32,6 +32,34 @@ input_ns  = [0.0, 0.470]
 output_ns = [0.0, 0.470]
 
 [[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
 name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
+
+# --------------------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/fcu_slice/fcu_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/fcu_slice/fcu_slice_shift.sdc"]
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched by the flow after synthesis"

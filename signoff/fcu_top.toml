@@ -11,3 +11,37 @@ design  = "designs/fcu_top.json"
 
 [[macro]]
 name = "fakeram_256x64"
+
+# --------------------------------------------------------------------------
+# Port budgets in scan shift
+# --------------------------------------------------------------------------
+# In shift only the scan ports and resets carry data, at the 10 ns scan
+# clock, and every port is given half of that period.
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# --------------------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/fcu_top/fcu_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/fcu_top/fcu_top_shift.sdc"]
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched by the flow after synthesis"

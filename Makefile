@@ -7,21 +7,57 @@ SHELL        := /bin/bash
 export TMPDIR := /tmp
 
 BUILD        := build
-LEVELS       := fcu_slice fcu_top
+SIGNOFF_JOBS ?= 6
+
+.PHONY: all
+all: test
+
+include flow/flow.mk
+include flow/top.mk
+include scripts/checks.mk
+-include flow/abstract.mk
+-include flow/backend.mk
 
 # --------------------------------------------------------------------------
-# Function: bench, models
+# Function: bench and mutants at both levels
 # --------------------------------------------------------------------------
 
-.PHONY: test bench-top bench-slice model
+.PHONY: test test-slice test-top coverage
 
-test: bench-slice bench-top
+test: test-slice test-top
 
-bench-slice:
-	signoff run signoff/fcu_slice.toml --only lock,design,bench --out $(BUILD)/test/fcu_slice
+test-slice:
+	signoff run signoff/fcu_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/test/fcu_slice
 
-bench-top:
-	signoff run signoff/fcu_top.toml --only lock,design,bench --out $(BUILD)/test/fcu_top
+test-top:
+	signoff run signoff/fcu_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/test/fcu_top
 
+coverage:
+	signoff run signoff/fcu_top.toml --only coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/test/coverage
+
+# --------------------------------------------------------------------------
+# Models (outside CI)
+# --------------------------------------------------------------------------
+
+.PHONY: model
 model:
+	command -v rumur >/dev/null || apt-get install -y --no-install-recommends rumur
 	bash model/run_models.sh
+
+# --------------------------------------------------------------------------
+# CI: function at both levels beside the slice flow through placement
+# --------------------------------------------------------------------------
+
+.PHONY: ci ci-function ci-flow ci-checks
+
+ci:
+	$(MAKE) --no-print-directory -j2 ci-function ci-flow
+	$(MAKE) --no-print-directory ci-checks
+
+ci-function: test
+
+ci-flow: slice-ci slice-check-faults slice-early
+
+ci-checks: xcheck scan-shift vt-share checks-faults

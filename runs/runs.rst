@@ -1,0 +1,28 @@
+.. ==========================================================================
+.. runs.rst : table of implementation runs
+.. ==========================================================================
+
+=====================
+Ashuelot-FCU run log
+=====================
+
+Each run that decided something is listed below, newest last, with the
+stage it reached. Slack is at SS with 5% OCV and the clock uncertainty of
+the specification, and hold at FF. Before the clock tree, clocks are ideal
+and wires are estimated from placement. A record of each run is named in
+the last column.
+
+=====  =========  =============  ==========  =========  =========  ========  =====  ===========  ===============
+run    level      stage reached  setup WNS   setup TNS  hold WNS   overflow  DRC    cell area    record
+=====  =========  =============  ==========  =========  =========  ========  =====  ===========  ===============
+S1     fcu_slice  placement      -31.3 ps    -893 ps    not read   not read  n/a    5,902 um2    sizing.rst
+                                                                                    (synthesis)
+S2     fcu_slice  placement      +24.6 ps    0          -0.5 ps    0         n/a    3,092 um2    fcu_slice_place
+T1     fcu_top    placement      +5.2 ps     0          -8.8 ps    not read  n/a    1,150 um2    stand-in slice,
+                                                                                                 not kept
+=====  =========  =============  ==========  =========  =========  ========  =====  ===========  ===============
+
+Run S1 had SB_DEPTH 16, and run S2 and later have 12. Run T1 placed the top
+against a stand-in of the slice abstract with the right outline and pins,
+to develop the top's floorplan and grid. Its figures are not those of the
+design.

@@ -56,7 +56,9 @@ ci:
 	$(MAKE) --no-print-directory -j2 ci-function ci-flow
 	$(MAKE) --no-print-directory ci-checks
 
-ci-function: test
+# The two levels run one after the other, beside the flow.
+ci-function:
+	$(MAKE) --no-print-directory -j1 test-slice test-top
 
 ci-flow: slice-ci slice-check-faults slice-early
 

@@ -10,14 +10,15 @@ module fcu_clock_divider (
   output logic cfg_clk,
   output logic cfg_phase,
   output logic core_hold_rst_n,
-  output logic cfg_hold_rst_n,
-  output logic cfg_live
+  output logic cfg_hold_rst_n
 );
 
   logic       toggle_reset_in_n;
+  logic       both_reset_n;
+  logic [5:0] stop_delay;
   logic       toggle_reset_n;
   logic       enable;
-  logic [4:0] hold_count;
+  logic [3:0] hold_count;
   logic       hold_done;
 
   // --------------------------------------------------------------------------
@@ -25,9 +26,10 @@ module fcu_clock_divider (
   // --------------------------------------------------------------------------
 
   // The toggle is reset only while both resets are asserted, so that a reset
-  // of one domain alone never stops or speeds cfg_clk. Nothing from the
-  // cfg_clk domain may join this reset, because that domain has no clock
-  // while the toggle is held.
+  // of one domain alone never stops or speeds cfg_clk. It stops six core
+  // cycles after both are seen, which gives the register block three cfg_clk
+  // edges to take its reset and lower its handshakes first. The delay is a
+  // shift register and not a count, so that it starts known from power-up.
   assign toggle_reset_in_n = core_rst_n | cfg_rst_n;
 
   fcu_reset_sync #(
@@ -35,8 +37,14 @@ module fcu_clock_divider (
   ) u_toggle_reset (
     .clk        (core_clk),
     .reset_in_n (toggle_reset_in_n),
-    .reset_n    (toggle_reset_n)
+    .reset_n    (both_reset_n)
   );
+
+  always_ff @(posedge core_clk) begin
+    stop_delay <= {stop_delay[4:0], !both_reset_n};
+  end
+
+  assign toggle_reset_n = !(&stop_delay);
 
   // --------------------------------------------------------------------------
   // Divide by two
@@ -65,27 +73,17 @@ module fcu_clock_divider (
   // Reset extension
   // --------------------------------------------------------------------------
 
-  // Both internal resets stay asserted for 16 core cycles after the toggle
-  // leaves reset, which gives the configuration domain eight cfg_clk edges.
-  // The register block had no clock before, so its state is unknown until
-  // then, and cfg_live keeps its AXI handshakes low meanwhile.
+  // Both internal resets stay asserted for 12 core cycles after the toggle
+  // leaves reset, which gives the configuration domain six cfg_clk edges.
   always_ff @(posedge core_clk) begin
     if (!toggle_reset_n) begin
-      hold_count <= 5'd0;
+      hold_count <= 4'd0;
     end else if (!hold_done) begin
-      hold_count <= hold_count + 5'd1;
+      hold_count <= hold_count + 4'd1;
     end
   end
 
-  assign hold_done = hold_count[4];
-
-  always_ff @(posedge core_clk) begin
-    if (!toggle_reset_n) begin
-      cfg_live <= 1'b0;
-    end else begin
-      cfg_live <= hold_done;
-    end
-  end
+  assign hold_done = hold_count[3] & hold_count[2];
 
   assign core_hold_rst_n = core_rst_n & hold_done;
   assign cfg_hold_rst_n  = cfg_rst_n & hold_done;

@@ -62,12 +62,6 @@ module fcu_top (
   logic [1:0]       cfg_reset_n;
   logic             regs_reset_n;
   logic             intake_cfg_reset_n;
-  logic             cfg_live;
-  logic             regs_awready;
-  logic             regs_wready;
-  logic             regs_bvalid;
-  logic             regs_arready;
-  logic             regs_rvalid;
 
   logic             cfg_unit;
   logic [13:0]      cfg_window;
@@ -125,8 +119,7 @@ module fcu_top (
     .cfg_clk          (cfg_clk),
     .cfg_phase        (cfg_phase),
     .core_hold_rst_n  (core_hold_rst_n),
-    .cfg_hold_rst_n   (cfg_hold_rst_n),
-    .cfg_live         (cfg_live)
+    .cfg_hold_rst_n   (cfg_hold_rst_n)
   );
 
   // Every unit registers its copy once more for its own logic, and clears
@@ -169,19 +162,19 @@ module fcu_top (
     .cfg_early_reset_n  (regs_reset_n),
     .core_early_reset_n (regs_core_reset_n),
     .axi_awvalid        (axi_awvalid),
-    .axi_awready        (regs_awready),
+    .axi_awready        (axi_awready),
     .axi_awaddr         (axi_awaddr),
     .axi_wvalid         (axi_wvalid),
-    .axi_wready         (regs_wready),
+    .axi_wready         (axi_wready),
     .axi_wdata          (axi_wdata),
     .axi_wstrb          (axi_wstrb),
-    .axi_bvalid         (regs_bvalid),
+    .axi_bvalid         (axi_bvalid),
     .axi_bready         (axi_bready),
     .axi_bresp          (axi_bresp),
     .axi_arvalid        (axi_arvalid),
-    .axi_arready        (regs_arready),
+    .axi_arready        (axi_arready),
     .axi_araddr         (axi_araddr),
-    .axi_rvalid         (regs_rvalid),
+    .axi_rvalid         (axi_rvalid),
     .axi_rready         (axi_rready),
     .axi_rdata          (axi_rdata),
     .axi_rresp          (axi_rresp),
@@ -195,14 +188,6 @@ module fcu_top (
     .bist_start         (bist_start),
     .bist_block         (bist_block)
   );
-
-  // The register block has no clock while both resets are asserted, so its
-  // handshakes are held low until the reset extension has reset it.
-  assign axi_awready = regs_awready & cfg_live;
-  assign axi_wready  = regs_wready & cfg_live;
-  assign axi_bvalid  = regs_bvalid & cfg_live;
-  assign axi_arready = regs_arready & cfg_live;
-  assign axi_rvalid  = regs_rvalid & cfg_live;
 
   // --------------------------------------------------------------------------
   // Clear path

@@ -13,14 +13,14 @@ module fcu_xcheck_tb;
   // a reset copy one stage ahead of the logic, so they are known from cycle
   // 3 and the logic behind them from cycle 4 (interface, section 5). The
   // AXI4-Lite block counts the same four edges of cfg_clk, which rises on
-  // every second core_clk edge. cfg_phase waits for the configuration
-  // domain's reset copy (cfg_clk edge 2) and two more core_clk registers.
+  // every second core_clk edge. cfg_phase is known once the divider's
+  // toggle is reset, within 10 core_clk cycles of both resets.
   localparam real PERIOD_NS      = 0.943;
   localparam int  RESET_CYCLES   = 16;
   localparam int  READY_ACTED    = 3;
   localparam int  LOGIC_ACTED    = 4;
   localparam int  CFG_ACTED      = 8;
-  localparam int  PHASE_ACTED    = 7;
+  localparam int  PHASE_ACTED    = 10;
   localparam int  ACCEPT_CYCLES  = 24;
   localparam int  TRAFFIC_CYCLES = 400;
 

@@ -60,6 +60,11 @@ ci:
 ci-function:
 	$(MAKE) --no-print-directory -j1 test-slice test-top
 
+# The top is synthesized against the placed slice's abstract and judged by
+# the early sign-off on its netlist.
 ci-flow: slice-ci slice-check-faults slice-early
+	$(MAKE) --no-print-directory slice-abstract-place
+	$(MAKE) --no-print-directory top-synth
+	signoff run signoff/fcu_top.toml --early $(TOP_RUN)/1_2_yosys.v -j 4 --out $(BUILD)/test/fcu_top_early
 
 ci-checks: xcheck scan-shift vt-share checks-faults

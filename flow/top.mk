@@ -11,8 +11,10 @@ TOP_STAMP   := $(TOP_WORK)/stamps/fcu_top_$(TOP_VARIANT)
 TOP_RUN     := $(TOP_WORK)/results/asap7/fcu_top/$(TOP_VARIANT)
 
 # The slice abstract: LEF with the keep-out obstruction and M6 supply pins,
-# and Liberty at the slow and fast corners.
-SLICE_VIEWS    ?= $(abspath build/orfs)/results/asap7/fcu_slice/base
+# Liberty at the slow and fast corners, and the slice's floorplan database
+# for the bump scripts. Until the slice is routed, these are the views of
+# its placed database (make slice-abstract-place).
+SLICE_VIEWS    ?= $(abspath build/slice_abstract_place)
 SLICE_LEF      ?= $(SLICE_VIEWS)/fcu_slice.lef
 SLICE_LIB_SLOW ?= $(SLICE_VIEWS)/fcu_slice_slow.lib
 SLICE_LIB_FAST ?= $(SLICE_VIEWS)/fcu_slice_fast.lib
@@ -53,7 +55,7 @@ endef
 
 .PHONY: top-stamps
 top-stamps:
-	@test -f $(SLICE_LEF) || { echo "fcu_top: no slice abstract at $(SLICE_LEF)"; exit 1; }
+	@test -f $(SLICE_LEF) || { echo "fcu_top: no slice abstract at $(SLICE_LEF) (make slice-abstract-place)"; exit 1; }
 	$(call top_stamp,synth,$(TOP_SYNTH_INPUTS),$(TOP_RUN)/1_1_yosys_canonicalize.rtlil)
 	$(call top_stamp,floorplan,$(TOP_FLOORPLAN_INPUTS),$(TOP_RUN)/2_1_floorplan.odb)
 	$(call top_stamp,place,$(TOP_PLACE_INPUTS),$(TOP_RUN)/3_1_place_gp_skip_io.odb)
@@ -117,7 +119,8 @@ top-report:
 	  openroad -no_init -no_splash -exit $(TOP_DIR)/report_place.tcl > $(TOP_OUT)/report_place.log
 	klayout -zz -r $(TOP_DIR)/picture.py -rd design=$(TOP_OUT)/3_place.def \
 	  -rd lefs="$(call top_setting,TECH_LEF) $(call top_setting,SC_LEF) $(call top_setting,ADDITIONAL_LEFS)" \
-	  -rd bumps=$(TOP_DIR)/bumps.csv -rd png=runs/fcu_top_place.png
+	  -rd bumps=$(TOP_DIR)/bumps.csv -rd png=runs/fcu_top_place.png \
+	  -rd caption="fcu_top placed; slice views: $$(cat $(SLICE_VIEWS)/source.txt 2>/dev/null || echo $(SLICE_VIEWS))"
 
 # --------------------------------------------------------------------------
 # CI: synthesis through placement, then the checks
@@ -131,4 +134,4 @@ top-ci: top-place
 # --------------------------------------------------------------------------
 .PHONY: top-early
 top-early:
-	signoff run signoff/fcu_top.toml --early $(TOP_RUN)/3_place.odb --out $(TOP_OUT)/early
+	signoff run signoff/fcu_top.toml --early $(TOP_RUN)/3_place.odb --out $(TOP_OUT)/early -j 4

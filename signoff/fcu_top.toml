@@ -45,3 +45,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched by the flow after synthesis"
+
+# --------------------------------------------------------------------------
+# Hardened slice
+# --------------------------------------------------------------------------
+# Views of the placed slice until its routed views exist.
+
+[[macro]]
+name = "fcu_slice"
+lef  = "build/slice_abstract_place/fcu_slice.lef"
+lib  = { slow = "build/slice_abstract_place/fcu_slice_slow.lib", fast = "build/slice_abstract_place/fcu_slice_fast.lib", typical = "build/slice_abstract_place/fcu_slice_typ.lib" }

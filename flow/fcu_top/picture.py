@@ -2,7 +2,7 @@
 # picture.py : PNG of the placed top with its bumps
 # ==========================================================================
 # Run as: klayout -zz -r picture.py -rd design=... -rd lefs="..." -rd bumps=...
-#         -rd png=...
+#         -rd png=... [-rd caption="..."]
 
 import csv
 
@@ -29,6 +29,16 @@ with open(bumps) as source:
         top.shapes(pads[row["net"]]).insert(pya.DBox(x - 8, y - 8, x + 8, y + 8))
 
 # --------------------------------------------------------------------------
+# Caption under the die
+# --------------------------------------------------------------------------
+label = layout.layer(202, 0, "CAPTION")
+if "caption" in globals() and caption:
+    box = top.dbbox()
+    text = pya.DText(caption, pya.DTrans(box.left, box.bottom - 14))
+    text.size = 8
+    top.shapes(label).insert(text)
+
+# --------------------------------------------------------------------------
 # Layers shown: outlines, pins, keep-outs and bumps; no power grid
 # --------------------------------------------------------------------------
 shown = {
@@ -38,6 +48,7 @@ shown = {
     "M9.OBS": (0xe02020, 0, 1),
     "BUMP.VDD": (0xff6040, 5, 2),
     "BUMP.VSS": (0x2080ff, 5, 2),
+    "CAPTION": (0x000000, 0, 1),
 }
 view.clear_layers()
 for layer_index in layout.layer_indexes():
@@ -57,6 +68,9 @@ for layer_index in layout.layer_indexes():
 
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
+view.set_config("text-visible", "true")
+view.set_config("apply-text-trans", "true")
+view.set_config("default-text-size", "8")
 view.max_hier()
 view.zoom_fit()
 view.save_image(png, 2400, 1000)

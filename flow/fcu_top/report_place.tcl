@@ -65,7 +65,13 @@ set hold_fast [worst_slack -corner fast -min]
 # --------------------------------------------------------------------------
 set out [open $::env(REPORT_TXT) w]
 puts $out "fcu_top after placement ([file tail $::env(REPORT_ODB)])"
-puts $out "slice views: [string map [list "[pwd]/" ""] [file dirname $::env(SLICE_LEF)]]"
+set views [file dirname $::env(SLICE_LEF)]
+puts $out "slice views: [string map [list "[pwd]/" ""] $views]"
+if {[file exists [file join $views source.txt]]} {
+  set note [open [file join $views source.txt]]
+  puts $out "  [string trim [read $note]]"
+  close $note
+}
 puts $out ""
 puts $out [format "%-34s %12s" "figure" "value"]
 puts $out [format "%-34s %12d" "standard cells (no taps)" $cells]
@@ -82,8 +88,14 @@ puts $out [format "%-34s %12.1f" "hold WNS at SS, ps" $hold_slow]
 puts $out [format "%-34s %12.1f" "hold WNS at FF, ps" $hold_fast]
 puts $out ""
 puts $out "Clocks are ideal before the tree, and wires are estimated from placement."
+
+sta::redirect_string_begin
+report_checks -corner slow -path_delay max -group_path_count 5 -format end
+set endpoints [sta::redirect_string_end]
+puts $out ""
+puts $out "worst setup endpoints at SS, by clock group"
+puts $out [string trimright $endpoints]
 close $out
 
-report_checks -corner slow -path_delay max -group_path_count 5 -format end
 report_checks -corner slow -path_delay max -fields {fanout cap slew} -digits 1
 write_def $::env(REPORT_DEF)

@@ -20,9 +20,15 @@ S1     fcu_slice  placement      -31.3 ps    -893 ps    not read   not read  n/a
 S2     fcu_slice  placement      +24.6 ps    0          -0.5 ps    0         n/a    3,092 um2    fcu_slice_place
 T1     fcu_top    placement      +5.2 ps     0          -8.8 ps    not read  n/a    1,150 um2    stand-in slice,
                                                                                                  not kept
+T2     fcu_top    placement      +21.3 ps    0          -9.1 ps    not read  n/a    1,159 um2    fcu_top_place
 =====  =========  =============  ==========  =========  =========  ========  =====  ===========  ===============
 
 Run S1 had SB_DEPTH 16, and run S2 and later have 12. Run T1 placed the top
 against a stand-in of the slice abstract with the right outline and pins,
 to develop the top's floorplan and grid. Its figures are not those of the
-design.
+design. Run T2 placed the top against an abstract of the placed slice of
+run S2, so its slack rests on the slice's timing before the clock tree and
+is an estimate. An earlier T2 attempt missed setup by 246.8 ps on five AXI
+handshake outputs, which the RTL gated with a core_clk register; the
+divider was changed to stop cfg_clk only after the register block has
+taken its reset, and the gate was removed.

@@ -32,7 +32,7 @@ the measured results.
 | slice cells | about 24,000 | 24,877 synthesized, 23,717 placed | S2, 23fe830 |
 | slice starting utilization | 54% | 54.0% | S2, 23fe830 |
 | placed setup WNS, slice | no worse than -47 ps | +24.6 ps | S2, 23fe830 |
-| placed setup WNS, top | no worse than -47 ps | not yet on the real abstract | T1 used a stand-in |
+| placed setup WNS, top | no worse than -47 ps | +21.3 ps (placed-slice abstract) | T2, 7d5a4fe |
 | SLVT share of cells | at most 25% | 20.3% (placed slice) | S2, 23fe830 |
 | power-virus write acceptance | full rate | 0.53 per cycle (open) | bench test=workload, 5da152a |
 | static IR at 1.25 x virus load | at most 3% per rail | not run | |

@@ -76,6 +76,20 @@ module fcu_ref_model
   bit [3:0]  tile_state [SLICES][SLICE_TILES];
   bit [3:0]  tile_known [SLICES][SLICE_TILES];
 
+  // Bit v of tile_possible is set while the SRAM may hold state v. A tile's
+  // last request is stamped twice its cycle, plus one for a write, because a
+  // write is younger than a clear of the same cycle.
+  bit [15:0] tile_possible [SLICES][SLICE_TILES];
+  longint    tile_touch    [SLICES][SLICE_TILES];
+
+  // words of the last range, per slice and bank
+  int        range_words [SLICES * 4];
+
+  // lookups per slice and bank, in all and in the last LOOKUP_LATENCY cycles
+  longint                  bank_lookups        [SLICES * 4];
+  bit [LOOKUP_LATENCY-1:0] bank_lookups_recent [SLICES * 4];
+  bit                      bank_lookup_now     [SLICES * 4];
+
   bit        reg_unit;
   bit [13:0] reg_window;
   bit [31:0] reg_value [8];
@@ -87,6 +101,10 @@ module fcu_ref_model
     longint   first;
     longint   last;
     bit       unit;
+    bit [3:0] code;
+    int       words [SLICES * 4];
+    longint   lookups_before [SLICES * 4];
+    bit       timed;
     longint   accepted;
   } clear_t;
   clear_t open_clears [$];
@@ -168,6 +186,11 @@ module fcu_ref_model
     cpl_held             = 1'b0;
     cpl_held_data        = '0;
     cfg_phase_before     = 1'b0;
+    foreach (bank_lookups[i]) begin
+      bank_lookups[i]        = 0;
+      bank_lookups_recent[i] = '0;
+      bank_lookup_now[i]     = 1'b0;
+    end
   end
 
   // ==========================================================================
@@ -181,15 +204,18 @@ module fcu_ref_model
 
   function automatic void forget_all();
     foreach (tile_known[s, t]) begin
-      tile_state[s][t] = '0;
-      tile_known[s][t] = '0;
+      tile_state[s][t]    = '0;
+      tile_known[s][t]    = '0;
+      tile_possible[s][t] = 16'hFFFF;
+      tile_touch[s][t]    = -1;
     end
   endfunction
 
   function automatic void zero_all();
     foreach (tile_known[s, t]) begin
-      tile_state[s][t] = '0;
-      tile_known[s][t] = 4'hF;
+      tile_state[s][t]    = '0;
+      tile_known[s][t]    = 4'hF;
+      tile_possible[s][t] = 16'h0001;
     end
   endfunction
 
@@ -197,8 +223,12 @@ module fcu_ref_model
     return address[31:18] == reg_window && address[7] == reg_unit && int'(address[6:4]) == slice;
   endfunction
 
-  // tiles of a clipped range with the unit bit
+  // Tiles of a clipped range with the unit bit. range_words takes the words
+  // that each bank must write before the SRAM holds the code in every tile.
   function automatic void set_range(longint first, longint last, bit unit, bit [3:0] code, bit forget);
+    int counted [SLICES];
+    foreach (counted[s]) counted[s] = -1;
+    foreach (range_words[i]) range_words[i] = 0;
     for (longint t = first; t <= last; t++) begin
       bit [31:0] address;
       int        slice;
@@ -208,11 +238,34 @@ module fcu_ref_model
         slice = int'(address[6:4]);
         tile  = local_tile_of(address);
         if (forget) begin
-          tile_known[slice][tile] = '0;
+          tile_known[slice][tile]    = '0;
+          tile_possible[slice][tile] = 16'hFFFF;
         end else begin
-          tile_state[slice][tile] = code;
-          tile_known[slice][tile] = 4'hF;
+          if (!tile_possible[slice][tile][code] && counted[slice] != tile / 16) begin
+            counted[slice] = tile / 16;
+            range_words[4 * slice + (tile / 16) % 4]++;
+          end
+          tile_state[slice][tile]    = code;
+          tile_known[slice][tile]    = 4'hF;
+          tile_possible[slice][tile] = tile_possible[slice][tile] | (16'h1 << code);
+          tile_touch[slice][tile]    = 2 * cycle;
         end
+      end
+    end
+  endfunction
+
+  // A completed clear leaves only its code in the tiles that no younger
+  // request has touched.
+  function automatic void settle_range(clear_t entry);
+    for (longint t = entry.first; t <= entry.last; t++) begin
+      bit [31:0] address;
+      int        slice;
+      int        tile;
+      address = t[31:0];
+      if (address[7] == entry.unit) begin
+        slice = int'(address[6:4]);
+        tile  = local_tile_of(address);
+        if (tile_touch[slice][tile] == 2 * entry.accepted) tile_possible[slice][tile] = 16'h1 << entry.code;
       end
     end
   endfunction
@@ -262,7 +315,13 @@ module fcu_ref_model
     entry.tag      = data[95:88];
     entry.status   = index < 0 ? CPL_NO_VALUE : CPL_DONE;
     entry.unit     = reg_unit;
+    entry.code     = 4'(8 + index);
+    entry.timed    = 1'b0;
     entry.accepted = cycle;
+    foreach (entry.words[i]) begin
+      entry.words[i]          = 0;
+      entry.lookups_before[i] = bank_lookups[i];
+    end
 
     // clip to the window, without wrapping past 2^32
     last         = longint'(base) + longint'(count) - 1;
@@ -272,7 +331,10 @@ module fcu_ref_model
     entry.last   = last < window_last ? last : window_last;
     entry.changes = index >= 0 && count != 0 && entry.first <= entry.last;
 
-    if (entry.changes) set_range(entry.first, entry.last, entry.unit, 4'(8 + index), 1'b0);
+    if (entry.changes) begin
+      set_range(entry.first, entry.last, entry.unit, entry.code, 1'b0);
+      entry.words = range_words;
+    end
     open_clears.push_back(entry);
   endfunction
 
@@ -293,6 +355,9 @@ module fcu_ref_model
     tile = local_tile_of(address);
     tile_state[slice][tile] = (tile_state[slice][tile] & ~mask) | (state & mask);
     tile_known[slice][tile] = tile_known[slice][tile] | mask;
+    tile_touch[slice][tile] = 2 * cycle + 1;
+    if (tile_known[slice][tile] == 4'hF) tile_possible[slice][tile] |= 16'h1 << tile_state[slice][tile];
+    else tile_possible[slice][tile] = 16'hFFFF;
 
     entry.slice    = slice;
     entry.tile     = tile;
@@ -311,6 +376,7 @@ module fcu_ref_model
       lookup_kind[slice][slot] = EXPECT_NONE;
     end else begin
       tile = local_tile_of(address);
+      bank_lookup_now[4 * slice + (tile / 16) % 4] = 1'b1;
       lookup_kind[slice][slot]  = loose ? EXPECT_EITHER : EXPECT_RESULT;
       lookup_value[slice][slot] = tile_state[slice][tile];
       lookup_known[slice][slot] = tile_known[slice][tile];
@@ -377,6 +443,22 @@ module fcu_ref_model
       cpl_held = 1'b0;
       return;
     end
+
+    // A bank writes one word in a cycle that no lookup takes, and a lookup
+    // takes its bank within LOOKUP_LATENCY cycles of its acceptance, so the
+    // SRAMs cannot hold the code sooner than that.
+    if (!open_clears[0].timed) begin
+      open_clears[0].timed = 1'b1;
+      foreach (open_clears[0].words[i]) begin
+        longint busy;
+        busy = bank_lookups[i] - $countones(bank_lookups_recent[i]) - open_clears[0].lookups_before[i];
+        busy = busy < 0 ? 0 : busy;
+        if (cycle - open_clears[0].accepted - busy < longint'(open_clears[0].words[i])) begin
+          report_error($sformatf("completion of the clear accepted in cycle %0d after %0d cycles, with %0d words of slice %0d bank %0d to write and %0d lookups there",
+                                 open_clears[0].accepted, cycle - open_clears[0].accepted, open_clears[0].words[i], i / 4, i % 4, busy));
+        end
+      end
+    end
     if (!cpl_ready) return;
     if (cpl_data[15:8] != open_clears[0].tag || cpl_data[7:0] != open_clears[0].status) begin
       report_error($sformatf("completion tag %h status %h, expected tag %h status %h (clear accepted in cycle %0d)",
@@ -384,6 +466,7 @@ module fcu_ref_model
                              open_clears[0].accepted));
     end
     completions_checked++;
+    if (open_clears[0].changes) settle_range(open_clears[0]);
     void'(open_clears.pop_front());
   endfunction
 
@@ -599,6 +682,7 @@ module fcu_ref_model
       open_clears.delete();
       foreach (recent_writes[i]) begin
         tile_known[recent_writes[i].slice][recent_writes[i].tile] &= ~recent_writes[i].mask;
+        tile_possible[recent_writes[i].slice][recent_writes[i].tile] = 16'hFFFF;
       end
       recent_writes.delete();
       if (bist_phase != BIST_IDLE) begin
@@ -643,6 +727,11 @@ module fcu_ref_model
       end
     end
     prune_writes();
+    foreach (bank_lookups[i]) begin
+      bank_lookups[i]        += longint'(bank_lookup_now[i]);
+      bank_lookups_recent[i]  = {bank_lookups_recent[i][LOOKUP_LATENCY-2:0], bank_lookup_now[i]};
+      bank_lookup_now[i]      = 1'b0;
+    end
 
     if (cfg_phase) configuration_edge(cfg_low, both_near || after_both);
 

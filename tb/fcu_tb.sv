@@ -240,6 +240,7 @@ module fcu_tb;
   localparam int GEN_WINDOW = 1;
   localparam int GEN_POOL   = 2;
   localparam int GEN_WATCH  = 3;
+  localparam int GEN_SWEEP  = 4;
 
   localparam int CLEARS_OFF    = 0;
   localparam int CLEARS_RANDOM = 1;
@@ -275,6 +276,8 @@ module fcu_tb;
   real    completion_ns [$];
   bit     count_writes;
   longint counted_writes;
+  bit     record_writes;
+  logic [31:0] written [SLICES][$];
 
   logic [7:0]  next_tag;
   bit   [31:0] table_values [8];
@@ -299,6 +302,7 @@ module fcu_tb;
     end
     for (int s = 0; s < SLICES; s++) begin
       if (l2w_taken[s]) begin
+        if (record_writes) written[s].push_back(write_queue[s][0][39:8]);
         void'(write_queue[s].pop_front());
         l2w_accepted[s]++;
         l2w_accept_cycle[s] = cycle - 1;
@@ -398,9 +402,17 @@ module fcu_tb;
     return address;
   endfunction
 
+  // Words 0 and 1 of each bank are left to the sweep tests.
+  function automatic logic [39:0] sweep_write(int slice);
+    int word;
+    word = 2 + random_below(254);
+    return l2_write(tile(slice, (4 * word + random_below(4)) * 16 + random_below(16)), 4'(random32()), 4'hF);
+  endfunction
+
   function automatic logic [39:0] random_write(int slice, int mode);
     logic [31:0] address;
     logic [3:0]  mask;
+    if (mode == GEN_SWEEP) return sweep_write(slice);
     if (mode == GEN_WINDOW) address = tile(slice, random_below(SLICE_TILES));
     else address = pool_address(slice, 1'b1);
     mask = 4'(random32());
@@ -612,6 +624,22 @@ module fcu_tb;
   task automatic probe_random(int per_slice);
     for (int i = 0; i < per_slice; i++) begin
       for (int s = 0; s < SLICES; s++) push_lookup(s, tile(s, random_below(SLICE_TILES)));
+    end
+    wait_lookups_drained();
+  endtask
+
+  // one tile of every word
+  task automatic audit_words(int offset);
+    for (int c = 0; c < SLICE_TILES / 16; c++) begin
+      for (int s = 0; s < SLICES; s++) push_lookup(s, tile(s, c * 16 + (c * 7 + s * 3 + offset) % 16));
+    end
+    wait_lookups_drained();
+  endtask
+
+  // every tile of every slice
+  task automatic audit_tiles();
+    for (int t = 0; t < SLICE_TILES; t++) begin
+      for (int s = 0; s < SLICES; s++) push_lookup(s, tile(s, t));
     end
     wait_lookups_drained();
   endtask
@@ -1057,16 +1085,79 @@ module fcu_tb;
     probe_chunks(10, 10);
     probe_chunks(18, 42);
 
+    for (int round = 0; round < SB_DEPTH; round++) held_write_across_wrap(round);
+
+    // Lookups hold one bank of each slice while its walker waits at the
+    // first word f of a clear, and a fresh write to word f + 8 waits behind
+    // them. The write takes the bank first when the lookups end, and the
+    // walker must still write word f.
+    for (int round = 0; round < 4; round++) begin
+      row = 16 * (2 * round + 1);
+      for (int sl = 0; sl < SLICES; sl++) watch(sl, tile(sl, (4 * (row + 20) + (sl + round) % 4) * 16 + 1));
+      wait_cycles(4);
+      accepted_before = cmd_accepted;
+      push_clear(table_values[1 + round], row_base(4 * row), 24'(256 * 64));
+      wait_clear_taken(accepted_before, 200);
+      wait_cycles(10);
+      for (int sl = 0; sl < SLICES; sl++) push_write(sl, tile(sl, (4 * (row + 8) + (sl + round) % 4) * 16 + sl), 4'(sl), 4'hF);
+      wait_cycles(10);
+      unwatch();
+      wait_quiet(1000);
+      probe_chunks(4 * row, 4 * row + 3);
+    end
+
     note($sformatf("relative write cycles hit %0d, missed %0d", relative_hits, relative_misses));
+  endtask
+
+  // Lookups hold bank 1 while clear A sweeps its bank 0 word, then hold
+  // bank 0 while A finishes bank 1 and retires. Writes to A's bank 0 word,
+  // accepted in between, wait behind the lookups while eleven short clears
+  // and then clear B pass, so that B takes A's scoreboard entry. The writes
+  // stay older than B. Each slice moves its lookups to bank 0 in its own
+  // cycle, around the writes' order point.
+  task automatic held_write_across_wrap(int round);
+    int          chunk;
+    logic [31:0] target [SLICES];
+    logic [3:0]  code;
+
+    chunk = 4 * (80 + 4 * round);
+    code  = 4'(8 + (1 + round % 7));
+    for (int s = 0; s < SLICES; s++) begin
+      target[s] = tile(s, chunk * 16 + 6);
+      for (int i = 0; i < 17 + s; i++) push_lookup(s, tile(s, (chunk + 5 + 4 * (i % 3)) * 16 + i % 16));
+      for (int i = 0; i < 72; i++) begin
+        push_lookup(s, i % 2 == 0 ? target[s] : tile(s, (chunk + 4 + 4 * (i % 3)) * 16 + i % 16));
+      end
+    end
+    wait_cycles(4);
+    push_clear(table_values[(round + 3) % 8], row_base(chunk), 24'(512));
+    wait_cycles(16);
+    for (int s = 0; s < SLICES; s++) begin
+      push_write(s, target[s], ~code, 4'hF);
+      push_write(s, target[s] + 32'h3, ~code, 4'hF);
+    end
+    wait_cycles(10);
+    for (int i = 0; i < SB_DEPTH - 1; i++) push_clear(table_values[i % 8], row_base(chunk + 5 + i % 3 + 4 * (i / 3)), 24'(256));
+    push_clear(table_values[1 + round % 7], row_base(chunk), 24'(256));
+    wait_lookups_drained();
+    wait_quiet(2000);
+    for (int s = 0; s < SLICES; s++) begin
+      push_lookup(s, target[s]);
+      push_lookup(s, target[s] + 32'h3);
+    end
+    wait_lookups_drained();
   endtask
 
   // ==========================================================================
   // test=partial
   // ==========================================================================
+  localparam int STREAM_CLEAR_CYCLES = 200;
+
   task automatic test_partial();
     int          s;
     int          chunk;
     int          accepted_before;
+    int          done_before;
     logic [31:0] base;
     logic [31:0] last;
     logic [31:0] ends [4];
@@ -1132,6 +1223,27 @@ module fcu_tb;
       probe_chunks(int'(base[17:8]), int'(base[17:8]));
       probe_chunks(int'(last[17:8]), int'(last[17:8]));
     end
+
+    // Writes outside every range keep one bank of each slice busy with
+    // reads and write-backs while a clear of part of one word in that bank
+    // waits. The walker takes the bank after three lost cycles, so every
+    // clear completes long before the writes end.
+    for (int round = 0; round < 4; round++) begin
+      for (int sl = 0; sl < SLICES; sl++) begin
+        for (int i = 0; i < 128; i++) push_write(sl, tile(sl, (4 * (200 + i % 8) + (sl + round) % 4) * 16 + i % 16), 4'(i), 4'hF);
+      end
+      wait_cycles(12);
+      done_before = completions;
+      for (int sl = 0; sl < SLICES; sl++) begin
+        push_clear(table_values[(round + sl) % 8], tile(sl, (4 * (20 + round) + (sl + round) % 4) * 16 + 3), 24'h9);
+      end
+      wait_completions(done_before + SLICES, STREAM_CLEAR_CYCLES);
+      for (int sl = 0; sl < SLICES; sl++) begin
+        if (write_queue[sl].size() == 0) fail($sformatf("slice %0d: the write stream ended before the clears completed", sl));
+      end
+      wait_quiet(2000);
+      probe_chunks(4 * (20 + round), 4 * (20 + round) + 3);
+    end
   endtask
 
   // ==========================================================================
@@ -1143,11 +1255,16 @@ module fcu_tb;
     int  outstanding;
     bit  stalled;
     int  waited;
+    int  s;
+    int  bank;
 
     power_up();
     configure(1'b1, 14'h0777);
     cpl_mode = CPL_HIGH;
     init_window(2);
+
+    // The window clear took scoreboard entry 0 of every slice.
+    for (int round = 0; round < SB_DEPTH; round++) skip_bank_round(round, (1 + 13 * round) % SB_DEPTH);
     make_pool(0, 64);
 
     // more open clears than SB_DEPTH
@@ -1200,6 +1317,76 @@ module fcu_tb;
     cpl_percent = 50;
     wait_quiet(4000);
     probe_chunks(0, 2);
+
+    // Every tracker slot takes, one at a time, clears inside one chunk of
+    // one slice, empty in the others.
+    cpl_mode = CPL_HIGH;
+    init_window(0);
+    for (int i = 0; i < 2 * TRACK_DEPTH; i++) begin
+      done_start = completions;
+      push_clear(table_values[1 + i % 7], tile((i + i / TRACK_DEPTH) % SLICES, 16 * (600 + i)) + 32'(i % 5), 24'(1 + i % 11));
+      wait_completions(done_start + 1, 400);
+    end
+
+    // Every tracker slot takes a clear of eight words per bank while lookups
+    // hold one bank of one slice, for each slice in turn, so that this slice
+    // finishes last. A clear is offered every 20 cycles.
+    for (int i = 0; i < SLICES * TRACK_DEPTH; i++) begin
+      s    = (i + i / TRACK_DEPTH) % SLICES;
+      bank = i % 4;
+      for (int k = 0; k < 36; k++) push_lookup(s, tile(s, (4 * (8 * (i % 16) + k % 8) + bank) * 16 + k % 16));
+      push_clear(table_values[1 + i % 7], row_base(32 * (i % 16)), 24'(256 * 32));
+      wait_cycles(20);
+    end
+    wait_quiet(4000);
+
+    // Five overlapping clears queue in every bank, starting from each
+    // scoreboard entry in turn.
+    for (int round = 0; round < SB_DEPTH; round++) begin
+      for (int i = 0; i < 5; i++) push_clear(table_values[(round + i) % 8], row_base(256 + 16 * round), 24'(256 * 16));
+      wait_quiet(2000);
+      for (int s = 0; s < SLICES; s++) begin
+        for (int c = 0; c < 4; c++) push_lookup(s, tile(s, (256 + 16 * round + 5 * c) * 16 + random_below(16)));
+      end
+    end
+    wait_lookups_drained();
+  endtask
+
+  // Twelve clears queue behind a long first clear, over one word per bank.
+  // Three of them have no word in one bank and sit between clears that
+  // have, and when the first clear holds scoreboard entry 6 or lower the
+  // three hold entries 8 to 10. The youngest clear over each word must win,
+  // so the last clears leave that bank out.
+  task automatic skip_bank_round(int round, int entry);
+    int bank;
+    int leading;
+    int row;
+    int clears;
+
+    bank   = round % 4;
+    leading = entry <= 6 ? 7 - entry : 1 + round % 3;
+    row    = 4 * (100 + 10 * round);
+    push_clear(table_values[round % 8], row_base(row - 124), 24'(256 * 128));
+    clears = 1;
+    for (int i = 0; i < leading; i++) begin
+      push_clear(table_values[(round + clears) % 8], row_base(row), 24'(1024));
+      clears++;
+    end
+    for (int j = 1; j < 4; j++) begin
+      push_clear(table_values[(round + clears) % 8], row_base(row + (bank + j) % 4), 24'(256));
+      clears++;
+    end
+    push_clear(table_values[(round + clears) % 8], row_base(row), 24'(1024));
+    clears++;
+    while (clears < SB_DEPTH + 1) begin
+      push_clear(table_values[(round + clears) % 8], row_base(row + (bank + 1 + random_below(3)) % 4), 24'(256));
+      clears++;
+    end
+    wait_quiet(2000);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int b = 0; b < 4; b++) push_lookup(s, tile(s, (row + b) * 16 + random_below(16)));
+    end
+    wait_lookups_drained();
   endtask
 
   // ==========================================================================
@@ -1485,6 +1672,7 @@ module fcu_tb;
   // test=reset_core
   // ==========================================================================
   task automatic test_reset_core();
+    int     s;
     longint asserted;
     longint released;
     longint first_clear;
@@ -1549,6 +1737,27 @@ module fcu_tb;
     stop_traffic();
     wait_quiet(4000);
     probe_pool();
+
+    // Core reset while lookups hold the walker of one bank at the partial
+    // first word of a clear of ten words per bank. Writes after the reset to
+    // the clear's later words in that bank, held back by the same lookups at
+    // first, must keep their bits.
+    for (int round = 0; round < 4; round++) begin
+      s = (2 * round + 1) % SLICES;
+      watch(s, tile(s, (4 * 60 + round) * 16 + 2));
+      push_clear(table_values[round + 1], tile(s, (4 * 150 + round) * 16 + 5), 24'(11 + 256 * 40));
+      wait_cycles(20);
+      core_rst_n = 1'b0;
+      wait_cycles(12);
+      core_rst_n = 1'b1;
+      wait_cycles(4);
+      for (int i = 0; i < 16; i++) push_write(s, tile(s, (4 * (152 + i / 2) + round) * 16 + 7 * i % 16), 4'(i), 4'hF);
+      wait_cycles(12);
+      unwatch();
+      wait_quiet(2000);
+      for (int i = 0; i < 16; i++) push_lookup(s, tile(s, (4 * (152 + i / 2) + round) * 16 + 7 * i % 16));
+      wait_lookups_drained();
+    end
   endtask
 
   // ==========================================================================
@@ -1694,6 +1903,76 @@ module fcu_tb;
   endtask
 
   // ==========================================================================
+  // Sweeps with writes around the walkers
+  // ==========================================================================
+  // Lookups hold one bank of each slice while four or five writes older
+  // than a full-window clear A wait, the last of them to A's first word in
+  // that bank. Fresh writes then go to one word of each group, and to 48
+  // consecutive words of one bank far ahead of the walker, so that done bits
+  // are set beside done bits already set. A stream across the window
+  // follows, and fresh writes to the first word of every bank. A second
+  // full-window clear B is accepted while A still sweeps, so that each bank
+  // goes from A's last word straight to B's first.
+  task automatic sweep_round(int round);
+    int          bank [SLICES];
+    int          accepted_before;
+    logic [31:0] older [SLICES];
+
+    for (int s = 0; s < SLICES; s++) begin
+      bank[s]  = (s + round) % 4;
+      older[s] = tile(s, bank[s] * 16 + 3);
+      watch(s, tile(s, (4 * 40 + bank[s]) * 16 + 1));
+    end
+    wait_cycles(4);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < 3 + (s + round + seed) % 2; i++) push_write(s, tile(s, (4 * (100 + i) + bank[s]) * 16 + 2 + i), 4'(i), 4'hF);
+      push_write(s, older[s], 4'(4 + round), 4'hF);
+    end
+    wait_writes_taken(200);
+    accepted_before = cmd_accepted;
+    push_clear(table_values[(2 * round + 1) % 8], window_base(), 24'(WINDOW_TILES));
+    wait_clear_taken(accepted_before, 100);
+    wait_cycles(12);
+    unwatch();
+    record_writes = 1'b1;
+
+    for (int s = 0; s < SLICES; s++) begin
+      for (int g = 0; g < 16; g++) begin
+        push_write(s, tile(s, (4 * (16 * g + 2 + random_below(14)) + (g + round) % 4) * 16 + random_below(16)),
+                   4'(random32()), 4'hF);
+      end
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < 48; i++) begin
+        push_write(s, tile(s, (4 * (208 - 48 * round + (seed % 2 == 0 ? 47 - i : i)) + (bank[s] + 1) % 4) * 16 + random_below(16)),
+                   4'(random32()), 4'hF);
+      end
+    end
+    wait_cycles(80);
+    for (int s = 0; s < SLICES; s++) begin
+      push_lookup(s, older[s]);
+      write_mode[s]    = GEN_SWEEP;
+      write_percent[s] = 100;
+    end
+    wait_cycles(10);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int b = 0; b < 4; b++) push_write(s, tile(s, b * 16 + 9), 4'(random32()), 4'hF);
+    end
+    wait_cycles(10);
+    push_clear(table_values[(2 * round + 2) % 8], window_base(), 24'(WINDOW_TILES));
+    wait_cycles(300);
+    stop_traffic();
+    wait_quiet(4000);
+    record_writes = 1'b0;
+    audit_words(round);
+    for (int s = 0; s < SLICES; s++) begin
+      foreach (written[s][i]) push_lookup(s, written[s][i]);
+      written[s].delete();
+    end
+    wait_lookups_drained();
+  endtask
+
+  // ==========================================================================
   // test=random
   // ==========================================================================
   task automatic test_random();
@@ -1728,7 +2007,14 @@ module fcu_tb;
     wait_cycles(4000);
     stop_traffic();
     wait_quiet(8000);
-    probe_pool();
+    if (seed % 2 != 0) begin
+      audit_tiles();
+    end else begin
+      audit_words(0);
+      probe_pool();
+    end
+
+    for (int round = 0; round < 4; round++) sweep_round(round);
   endtask
 
   // ==========================================================================
@@ -1741,6 +2027,7 @@ module fcu_tb;
     completions    = 0;
     count_writes   = 1'b0;
     counted_writes = 0;
+    record_writes  = 1'b0;
     relative_hits  = 0;
     relative_misses = 0;
     clear_mode     = CLEARS_OFF;

@@ -68,7 +68,21 @@ D1    The plan's four-entry subrange queue and clear    minor     Replaced by th
       track
 D2    A stream of lookups to one bank in every cycle    minor     None: lookups have a fixed latency and take       stated in interface 4.2
       stops that bank's sweep and writes                          priority. The stall ends with the stream
+M1    Ranges can finish out of order. A write held in   serious   Only the head entry retires, and a finished       pipeline model, test=order
+      bank 0 delays a clear's word there while bank 1             younger entry waits (specification 4.4)           (directed case open)
+      finishes that clear and a younger one with no
+      word in bank 0, and retiring any finished entry
+      breaks the ring
+M2    A write checked in the cycle in which its bank    serious   Such a write is placed as decided but sets no     pipeline model, test=order
+      finishes a range lands after the next range has             done bit (specification 4.5)                      (directed case open)
+      become active, and its done bit makes that range
+      skip the word
+D3    The divider's toggle waited for a cfg_clk reset   serious   The toggle resets from both raw resets, six core  four-state run on the netlist,
+      copy, which has no clock while the toggle is                cycles after they are seen, so the register       test=reset_both
+      held, so a gate-level power-up never left X                 block has its reset before cfg_clk stops
+                                                                  (specification 2.2)
 ====  ================================================  ========  ================================================  ==============================
 
 Rows R1 to R12 come from the review of the plan, rows S1 to S4 from a second
-review, and rows D1 and D2 from writing this specification.
+review, rows D1 to D3 from writing and checking this specification, and rows
+M1 and M2 from the model checker.

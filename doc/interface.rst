@@ -308,7 +308,8 @@ both                    as core_rst_n alone                   as cfg_rst_n alone
 
 cfg_clk keeps running during a reset of either domain alone. While both
 resets are asserted, cfg_clk stops within 10 core_clk cycles. It restarts
-when either ends, and the unit then holds both domains in reset for 8 more
-core_clk cycles, so that the configuration domain sees four cfg_clk edges in
-reset. After both resets are released together, the ports accept again within
+when either ends, and the unit then holds both domains in reset for 12 more
+core_clk cycles, so that the configuration domain sees six cfg_clk edges in
+reset. The AXI4-Lite master must keep its valid signals low until then,
+because after power-up the register block has had no clock edge. After both resets are released together, the ports accept again within
 24 core_clk cycles.

@@ -69,13 +69,15 @@ acts on the logic three cycles after it is sampled. Every ready is cleared from 
 ahead of the logic behind it, so no port accepts a transfer in the cycle in
 which that logic enters reset.
 
-The divider's enable toggle is reset only while both resets are asserted and
-the configuration domain's reset copy has been asserted, so a reset of one
-domain alone neither stops nor speeds cfg_clk, and the register block has
-seen its reset before cfg_clk stops. While both are
-asserted cfg_clk stops. When the toggle leaves reset, the divider holds both
-internal resets asserted for 8 more core_clk cycles, which gives the
-configuration domain four cfg_clk edges in reset. A release of both resets
+The divider's enable toggle is reset only while both resets are asserted, so
+a reset of one domain alone neither stops nor speeds cfg_clk. It is reset
+six core_clk cycles after both resets are seen, which gives the register
+block three cfg_clk edges to take its reset and lower its handshakes before
+cfg_clk stops. Nothing from the cfg_clk domain joins the toggle's reset,
+because that domain has no clock while the toggle is held. When the toggle
+leaves reset, the divider holds both
+internal resets asserted for 12 more core_clk cycles, which gives the
+configuration domain six cfg_clk edges in reset. A release of both resets
 together therefore resets the register block. The outcome of each reset is
 given in the interface description (section 5).
 

@@ -62,9 +62,16 @@ ci-function:
 
 # The top is synthesized against the placed slice's abstract and judged by
 # the early sign-off on its netlist.
-ci-flow: slice-ci slice-check-faults slice-early
+ci-flow:
+	$(MAKE) --no-print-directory slice-ci
+	$(MAKE) --no-print-directory slice-check-faults
+	$(MAKE) --no-print-directory slice-early
 	$(MAKE) --no-print-directory slice-abstract-place
 	$(MAKE) --no-print-directory top-synth
 	signoff run signoff/fcu_top.toml --early $(TOP_RUN)/1_2_yosys.v -j 4 --out $(BUILD)/test/fcu_top_early
 
-ci-checks: xcheck scan-shift vt-share checks-faults
+ci-checks:
+	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory scan-shift
+	$(MAKE) --no-print-directory vt-share
+	$(MAKE) --no-print-directory checks-faults

@@ -65,7 +65,8 @@
   "spec": "doc/specification.rst",
   "model": "tb/fcu_ref_model.sv",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "fcu_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -12,12 +12,14 @@ SLICE_DIR   := flow/fcu_slice
 SLICE_STAMP := $(SLICE_WORK)/stamps/fcu_slice
 SLICE_RUN   := $(SLICE_WORK)/results/asap7/fcu_slice/base
 
-# One run at a time on 8 threads, so that runs repeat exactly.
+# One run at a time on 8 threads, so that runs repeat exactly. ORFS runs
+# its stages one by one, because its side files (2_1_floorplan.sdc) have
+# no rule of their own under a parallel make.
 # The platform sets DONT_USE_CELLS in its own config, so DFFHQx4, which has
 # no scan twin, is added here on the command line.
 SLICE_SETTINGS = NUM_CORES=8 \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
-SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+SLICE_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(SLICE_DIR)/config.mk) \
   WORK_HOME=$(SLICE_WORK) $(SLICE_SETTINGS)
 

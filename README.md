@@ -28,7 +28,7 @@ the commit of each figure.
 | lookup latency | at most 7 cycles | 5 | bench test=workload, c7664e1 |
 | bench at both levels | every run passes | 12 of 12 | signoff bench, b90721c |
 | mutants caught, fcu_top | 85% / 70% | 100% / 100% | signoff mutants, b90721c |
-| mutants caught, fcu_slice | 85% / 70% | 93.3% / passed | signoff mutants, b90721c |
+| mutants caught, fcu_slice | 85% / 70% | 93.3% / 100% | signoff mutants, b90721c |
 | coverage, lines and branches | 90% | passed | signoff coverage, 9b811f6 |
 | slice cells | about 24,000 | 24,877 synthesized, 23,717 placed | S2, 23fe830 |
 | slice starting utilization | 54% | 54.0% | S2, 23fe830 |

@@ -69,12 +69,12 @@ D1    The plan's four-entry subrange queue and clear    minor     Replaced by th
 D2    A stream of lookups to one bank in every cycle    minor     None: lookups have a fixed latency and take       stated in interface 4.2
       stops that bank's sweep and writes                          priority. The stall ends with the stream
 M1    Ranges can finish out of order. A write held in   serious   Only the head entry retires, and a finished       pipeline model, test=order
-      bank 0 delays a clear's word there while bank 1             younger entry waits (specification 4.4)           (directed case open)
+      bank 0 delays a clear's word there while bank 1             younger entry waits (specification 4.4)           (finish out of order)
       finishes that clear and a younger one with no
       word in bank 0, and retiring any finished entry
       breaks the ring
 M2    A write checked in the cycle in which its bank    serious   Such a write is placed as decided but sets no     pipeline model, test=order
-      finishes a range lands after the next range has             done bit (specification 4.5)                      (directed case open)
+      finishes a range lands after the next range has             done bit (specification 4.5)                      (done bit handover)
       become active, and its done bit makes that range
       skip the word
 D3    The divider's toggle waited for a cfg_clk reset   serious   The toggle resets from both raw resets, six core  four-state run on the netlist,

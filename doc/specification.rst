@@ -540,6 +540,6 @@ Where the specification left a choice, the models take the rules that the
 RTL follows: one retirement per cycle, the done bit set with the write's
 last access, a write checked only when the access stage is free, and a
 walker pointer loaded with the next range's first word in the cycle in
-which the bank finishes. The two counterexamples are not yet repeated as
-directed bench cases, and this is open.
+which the bank finishes. Each counterexample is repeated at the ports as a
+directed case of run test=order, over a window of relative cycles.
 

@@ -1106,7 +1106,120 @@ module fcu_tb;
       probe_chunks(4 * row, 4 * row + 3);
     end
 
+    for (int round = 0; round < 3; round++) finish_out_of_order(round);
+    for (int write_at = -2; write_at <= 4; write_at++) begin
+      for (int second_at = 1; second_at <= 3; second_at++) done_bit_handover(write_at, second_at);
+    end
+
     note($sformatf("relative write cycles hit %0d, missed %0d", relative_hits, relative_misses));
+  endtask
+
+  task automatic wait_idle_ready();
+    int waited;
+    waited = 0;
+    while (!(cmd_ready && l2w_ready == '1 && queues_empty()) && waited < 400) begin
+      @(tick);
+      waited++;
+    end
+  endtask
+
+  function automatic void check_relative(longint relative, int intended, string what);
+    if (relative == intended) begin
+      relative_hits++;
+    end else begin
+      relative_misses++;
+      note($sformatf("%s accepted %0d cycles after the first clear, %0d intended", what, relative, intended));
+    end
+  endfunction
+
+  // Write W1 to word f of bank 0 holds that word of clear C1, and lookups on
+  // slices 4 to 7 hold bank 0 longer in later rounds. C1 covers tiles 6 to 15
+  // of word f in slice 0 and all of it elsewhere, and word f of bank 1. The
+  // younger C2 has only word f of bank 1, so it finishes every bank before
+  // C1 and must still complete after it. A full ring of clears follows.
+  task automatic finish_out_of_order(int round);
+    int          chunk;
+    longint      first_cycle;
+    logic [3:0]  code;
+
+    chunk = 4 * (200 + 8 * round);
+    code  = 4'(3 + round);
+    wait_idle_ready();
+
+    for (int s = 0; s < SLICES; s++) push_write(s, tile(s, chunk * 16 + 5), code, 4'hF >> round);
+    @(tick);
+    first_cycle = l2w_accept_cycle[0];
+    push_clear(table_values[1 + round % 7], tile(0, chunk * 16 + 6), 24'(row_base(chunk + 2) - tile(0, chunk * 16 + 6)));
+    for (int s = 0; s < SLICES; s++) push_write(s, tile(s, chunk * 16 + 5), ~code, 4'hF);
+    @(tick);
+    check_relative(cmd_accept_cycle - first_cycle, 1, "clear C1");
+    push_clear(table_values[2 + round % 6], row_base(chunk + 1), 24'(256));
+    for (int s = SLICES / 2; s < SLICES; s++) begin
+      for (int i = 0; i < 4 * round; i++) push_lookup(s, tile(s, chunk * 16 + (5 + i) % 16));
+    end
+    @(tick);
+    check_relative(cmd_accept_cycle - first_cycle, 2, "clear C2");
+
+    for (int i = 0; i < SB_DEPTH; i++) begin
+      push_clear(table_values[i % 8], row_base(chunk + i % 4) + 32'(37 * i % 256), 24'(16 + 45 * i));
+    end
+    wait_lookups_drained();
+    wait_quiet(3000);
+    probe_chunks(chunk, chunk + 5);
+  endtask
+
+  // Write W0 to bank 0 keeps the write unit busy for a cycle ahead of write
+  // W2, which lands in the one bank 1 word of clear C1. C2 clears the same
+  // word. Moving W2 and C2 places W2's check in the cycle in which bank 1
+  // finishes C1. Lookups on slices 4 to 7 every other cycle leave the walker
+  // the rest.
+  task automatic done_bit_handover(int write_at, int second_at);
+    int          chunk;
+    int          busy_chunk;
+    int          first;
+    int          last;
+    longint      first_cycle;
+    longint      write_cycle;
+    logic [3:0]  code;
+    int          entry;
+
+    chunk      = 4 * (20 + 3 * (write_at + 2) + second_at) + 1;
+    busy_chunk = chunk + 7;
+    code       = 4'(write_at + 2 + second_at);
+    entry      = (write_at + 2 + second_at) % 7;
+    first      = write_at - 1 < 0 ? write_at - 1 : 0;
+    last       = write_at > second_at ? write_at : second_at;
+    wait_idle_ready();
+
+    for (int s = SLICES / 2; s < SLICES; s++) begin
+      for (int i = 0; i < 24; i++) begin
+        if ((i + s) % 2 == 0) push_lookup(s, tile(s, chunk * 16 + (i % 3 == 0 ? 9 : i % 16)));
+        else lookup_queue[s].push_back('0);
+      end
+    end
+
+    first_cycle = 0;
+    write_cycle = 0;
+    for (int i = first; i <= last; i++) begin
+      if (i == write_at - 1) begin
+        for (int s = 0; s < SLICES; s++) push_write(s, tile(s, busy_chunk * 16 + s), 4'h1, 4'hF);
+      end
+      if (i == write_at) begin
+        for (int s = 0; s < SLICES; s++) push_write(s, tile(s, chunk * 16 + 9), code, 4'hF);
+      end
+      if (i == 0) push_clear(table_values[1 + entry], row_base(chunk), 24'(256));
+      if (i == second_at) push_clear(table_values[2 + entry % 6], row_base(chunk), 24'(256));
+      @(tick);
+      if (i == 0) first_cycle = cmd_accept_cycle;
+      if (i == write_at) write_cycle = l2w_accept_cycle[0];
+    end
+    check_relative(write_cycle - first_cycle, write_at, "write W2");
+    check_relative(cmd_accept_cycle - first_cycle, second_at, "clear C2");
+
+    wait_lookups_drained();
+    wait_quiet(2000);
+    probe_chunks(chunk, chunk);
+    probe_chunks(busy_chunk, busy_chunk);
   endtask
 
   // Lookups hold bank 1 while clear A sweeps its bank 0 word, then hold

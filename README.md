@@ -51,7 +51,6 @@ Vt share), each seen to fail on a bad input. Open:
 - clock tree, routing, GDS, the hand-off views and the full sign-off run
   at both levels, the IR map and the flat IR and flat timing scripts;
 - the power-virus write rate, short of full rate (specification 6.3);
-- the two model counterexamples as directed bench cases (specification 11);
 - coverage in CI and RTL freeze, which wait for the first routed run.
 
 `signoff/pending` lists the open items and two locked limits that differ

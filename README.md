@@ -17,8 +17,9 @@ pin edges in yellow, the sensor keep-out in red at the north-west corner.
 ## Status
 
 The design is not signed off. Both levels are synthesized at full size and
-placed on their designed floorplans within the placement target; clock
-tree, routing, GDS and the full sign-off run are the open work. The table
+placed on their designed floorplans within the placement target, and the
+slice has been taken through its clock tree and global route. Detailed
+routing, GDS and the full sign-off run are the open work. The table
 below holds the targets against the measured results, with the run and
 the commit of each figure.
 
@@ -26,14 +27,15 @@ the commit of each figure.
 |---|---|---|---|
 | sweep rate, aligned clear | 64 tiles/cycle/slice | 64.0 | bench test=workload, c7664e1 |
 | lookup latency | at most 7 cycles | 5 | bench test=workload, c7664e1 |
-| bench at both levels | every run passes | 12 of 12 | signoff bench, b90721c |
+| bench at both levels | every run passes | 12 of 12 | signoff bench, 9309a21 |
 | mutants caught, fcu_top | 85% / 70% | 100% / 100% | signoff mutants, b90721c |
-| mutants caught, fcu_slice | 85% / 70% | 93.3% / 100% | signoff mutants, b90721c |
+| mutants caught, fcu_slice | 85% / 70% | 93.3% / 100% | signoff mutants, 9309a21 |
 | coverage, lines and branches | 90% | passed | signoff coverage, 9b811f6 |
 | slice cells | about 24,000 | 24,877 synthesized, 23,717 placed | S2, 23fe830 |
 | slice starting utilization | 54% | 54.0% | S2, 23fe830 |
 | placed setup WNS, slice | no worse than -47 ps | +24.6 ps | S2, 23fe830 |
 | placed setup WNS, top | no worse than -47 ps | +21.3 ps (estimate, placed-slice abstract) | T2, 7d5a4fe |
+| slice after clock tree and global route | no overflow, timing nearly met | no overflow, WNS +0.2 ps, no hold violation | S3, 32902b7 |
 | SLVT share of cells | at most 25% | 20.3% (placed slice) | S2, 23fe830 |
 | power-virus write acceptance | full rate | 0.53 per cycle (open) | bench test=workload, c7664e1 |
 | static IR at 1.25 x virus load | at most 3% per rail | not run | |
@@ -48,8 +50,9 @@ slice's power grid and the top's bump list, scan swap and stitching, and
 the project's own checks (floorplan, bumps, four-state run, scan shift,
 Vt share), each seen to fail on a bad input. Open:
 
-- clock tree, routing, GDS, the hand-off views and the full sign-off run
-  at both levels, the IR map and the flat IR and flat timing scripts;
+- detailed routing, GDS, the hand-off views and the full sign-off run at
+  both levels, the top's clock tree, the IR map and the flat IR and flat
+  timing scripts;
 - the power-virus write rate, short of full rate (specification 6.3);
 - coverage in CI and RTL freeze, which wait for the first routed run.
 

@@ -55,12 +55,12 @@ slice-views: slice-final
 slice-signoff: slice-views
 	signoff run signoff/fcu_slice.toml -j 8 --out $(SLICE_OUT)/signoff
 
+slice_setting = $$($(SLICE_BACK_ORFS) print-$(1) | sed -n 's/^$(1): //p')
+
 slice-route-record:
-	@mkdir -p $(SLICE_OUT)
-	openroad -python -no_splash -exit flow/common/layout_png.py export \
-	  $(SLICE_RUN)/6_final.odb $(SLICE_OUT)/route_shapes.json
-	$(PYTHON_EXE) flow/common/layout_png.py render $(SLICE_OUT)/route_shapes.json \
-	  runs/fcu_slice_route.png
+	klayout -zz -r $(SLICE_DIR)/route_png.py -rd design=$(SLICE_RUN)/6_final.def \
+	  -rd lefs="$(call slice_setting,TECH_LEF) $(call slice_setting,SC_LEF) $(call slice_setting,ADDITIONAL_LEFS)" \
+	  -rd png=runs/fcu_slice_route.png
 
 # --------------------------------------------------------------------------
 # Faults: the abstract check must fail on a bad view

@@ -21,7 +21,7 @@ S2     fcu_slice  placement      +24.6 ps    0          -0.5 ps    0         n/a
 T1     fcu_top    placement      +5.2 ps     0          -8.8 ps    not read  n/a    1,150 um2    stand-in slice,
                                                                                                  not kept
 T2     fcu_top    placement      +21.3 ps    0          -9.1 ps    not read  n/a    1,159 um2    fcu_top_place
-S3     fcu_slice  global route   +0.2 ps     0          0 misses   0         open   not read     this table
+S3     fcu_slice  sign-off       -23.4 ps    -93 ps     +0.3 ps    0         0      3,507 um2    fcu_slice_route
 =====  =========  =============  ==========  =========  =========  ========  =====  ===========  ===============
 
 Run S1 had SB_DEPTH 16, and run S2 and later have 12. Run T1 placed the top
@@ -34,13 +34,8 @@ handshake outputs, which the RTL gated with a core_clk register; the
 divider was changed to stop cfg_clk only after the register block has
 taken its reset, and the gate was removed.
 
-Run S3 took the slice of run S2 through the clock tree (SDC read again
-after the tree, repair at both corners with a 15 ps hold margin) and
-global route, with the scripts of flow/backend.mk. The tree step reported
-setup WNS -65.7 ps before repair. After global route the setup WNS is
-+0.2 ps at SS, the global-route report counts no hold violation, and no layer
-overflows (M2 46%, M3 39% of capacity). Hold repair raised the cell count
-from 23,717 to 27,040. Detailed routing was still running when these
-figures were recorded, so the DRC count, the routed timing and the views
-are open.
-
+Run S3 took the slice of run S2 through the clock tree, routing, GDS and
+views with the scripts of flow/backend.mk, and through every sign-off
+check. It misses setup by 23.4 ps at SS, and clock slew, one data slew and
+the VSS drop exceed their limits. The DRC count is that of the router and
+of the deck's judged rules.

@@ -2,7 +2,7 @@
 # route_png.py : PNG of the routed slice
 # ==========================================================================
 # Run as: klayout -zz -r route_png.py -rd design=6_final.def -rd lefs="..."
-#         -rd keepout="xl yl xh yh" -rd png=...
+#         -rd png=...
 
 import pya
 
@@ -13,28 +13,20 @@ options.lefdef_config.lef_files = lefs.split()
 view = pya.LayoutView()
 index = view.load_layout(design, options, True)
 layout = view.cellview(index).layout()
-top = view.cellview(index).cell
 
 # --------------------------------------------------------------------------
-# Keep-out on a layer of its own
-# --------------------------------------------------------------------------
-# The final DEF is written without routing obstructions, so the keep-out
-# is drawn from its coordinates.
-marker = layout.layer(210, 0, "KEEPOUT")
-top.shapes(marker).insert(pya.DBox(*[float(value) for value in keepout.split()]))
-
-# --------------------------------------------------------------------------
-# Layers shown: signal routing by layer, macros, keep-out
+# Layers shown: routing by layer, the banks by their M4 obstruction, and
+# the keep-out by its placement blockage
 # --------------------------------------------------------------------------
 shown = {
-    "OUTLINE": (0x808080, 1, 1),
-    "M2":      (0x3060c0, 0, 1),
-    "M3":      (0x30a060, 0, 1),
-    "M4":      (0xc0a030, 0, 1),
-    "M5":      (0xc05030, 0, 1),
-    "M6":      (0xa040c0, 0, 1),
-    "M4.PIN":  (0xffffff, 0, 1),
-    "KEEPOUT": (0xff2020, 5, 2),
+    "M4.OBS":        (0x505050, 0, 1),
+    "M2":            (0x3060c0, 0, 1),
+    "M3":            (0x30a060, 0, 1),
+    "M4":            (0xc0a030, 0, 1),
+    "M5":            (0xc05030, 0, 1),
+    "M6":            (0xa040c0, 0, 1),
+    "M4.PIN":        (0xffffff, 0, 1),
+    "PLACEMENT_BLK": (0xff2020, 5, 2),
 }
 view.clear_layers()
 for layer_index in layout.layer_indexes():
@@ -50,7 +42,7 @@ for layer_index in layout.layer_indexes():
     properties.frame_color = colour
     properties.dither_pattern = pattern
     properties.width = width
-    properties.transparent = name.startswith("M")
+    properties.transparent = name in ("M2", "M3", "M4", "M5", "M6")
     view.insert_layer(view.end_layers(), properties)
 
 view.set_config("background-color", "#101010")

@@ -1,5 +1,5 @@
 # ==========================================================================
-# views.tcl : Liberty view of the routed slice at one corner, and its LEF
+# views.tcl : one corner's Liberty view and the LEF abstract
 # ==========================================================================
 
 # One corner is loaded a session. With several, write_timing_model gives

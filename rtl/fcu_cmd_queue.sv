@@ -113,10 +113,21 @@ module fcu_cmd_queue #(
   // Assertions
   // --------------------------------------------------------------------------
 
-  reserve_within_depth: assert property (@(posedge clk) disable iff (!reset_n)
+  // The checks start after the first reset. In a simulation that powers up
+  // at random values, the synchronized reset can read deasserted before the
+  // reset arrives, and the state behind it is not yet valid.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  reserve_within_depth: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
     reserved <= COUNT_BITS'(SB_DEPTH));
 
-  release_of_reserved: assert property (@(posedge clk) disable iff (!reset_n)
+  release_of_reserved: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
     (COUNT_BITS'(released) + COUNT_BITS'(ret_valid)) <= reserved);
 
 endmodule

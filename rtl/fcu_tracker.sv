@@ -212,14 +212,25 @@ module fcu_tracker (
   // Assertions
   // --------------------------------------------------------------------------
 
-  outstanding_within_depth: assert property (@(posedge clk) disable iff (!reset_n)
+  // The checks start after the first reset. In a simulation that powers up
+  // at random values, the synchronized reset can read deasserted before the
+  // reset arrives, and the state behind it is not yet valid.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  outstanding_within_depth: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
     outstanding <= COUNT_BITS'(TRACK_DEPTH));
 
-  alloc_to_free_entry: assert property (@(posedge clk) disable iff (!reset_n)
+  alloc_to_free_entry: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
     !alloc_valid || !entry_valid[tail]);
 
   for (genvar s = 0; s < 8; s++) begin : g_check
-    retire_of_pending: assert property (@(posedge clk) disable iff (!reset_n)
+    retire_of_pending: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
       !ret_valid[s] || (entry_valid[ret_slot[s]] && entry_pending[ret_slot[s]][s]));
   end
 

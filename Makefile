@@ -26,6 +26,8 @@ include scripts/checks.mk
 
 test: test-slice test-top
 
+test-slice test-top coverage: sram-views
+
 test-slice:
 	signoff run signoff/fcu_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/test/fcu_slice
@@ -36,6 +38,20 @@ test-top:
 
 coverage:
 	signoff run signoff/fcu_top.toml --only coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/test/coverage
+
+# --------------------------------------------------------------------------
+# SRAM view for power: the Liberty view without its power tables
+# --------------------------------------------------------------------------
+
+SRAM_LIB         = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+SRAM_LIB_NOPOWER = $(BUILD)/views/fakeram_256x64_nopower.lib
+
+.PHONY: sram-views
+sram-views: $(SRAM_LIB_NOPOWER)
+
+$(SRAM_LIB_NOPOWER): scripts/liberty_nopower.py $(SRAM_LIB)
+	@mkdir -p $(@D)
+	scripts/liberty_nopower.py $(SRAM_LIB) $@
 
 # --------------------------------------------------------------------------
 # Models (outside CI)
@@ -58,7 +74,7 @@ ci:
 
 # The two levels run one after the other, beside the flow.
 ci-function:
-	$(MAKE) --no-print-directory -j1 test-slice test-top
+	$(MAKE) --no-print-directory -j1 test-slice test-top coverage
 
 # The top is synthesized against the placed slice's abstract and judged by
 # the early sign-off on its netlist.

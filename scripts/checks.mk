@@ -50,4 +50,8 @@ checks-faults:
 	@if scripts/vt_share.py tests/cases/vt_share_slvt_over.v > $(CHECKS_FAULT_LOG)/vt_share.log 2>&1; then \
 	  echo "vt_share passed tests/cases/vt_share_slvt_over.v"; exit 1; fi
 	@grep '^FAIL: SLVT' $(CHECKS_FAULT_LOG)/vt_share.log
+	@if scripts/liberty_nopower.py tests/cases/liberty_power_left.lib $(CHECKS_FAULT_LOG)/liberty.lib \
+	   > $(CHECKS_FAULT_LOG)/liberty_nopower.log 2>&1; then \
+	  echo "liberty_nopower passed tests/cases/liberty_power_left.lib"; exit 1; fi
+	@grep '^FAIL' $(CHECKS_FAULT_LOG)/liberty_nopower.log
 	@echo "every fault was caught"

@@ -9,8 +9,12 @@ design  = "designs/fcu_top.json"
 # Macros
 # --------------------------------------------------------------------------
 
+# Power counts each bank at the specification's 3.5 mW, so sign-off reads
+# a copy of the view without power tables (make sram-views).
+
 [[macro]]
 name = "fakeram_256x64"
+lib  = "build/views/fakeram_256x64_nopower.lib"
 
 # --------------------------------------------------------------------------
 # Port budgets in scan shift

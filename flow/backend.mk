@@ -14,7 +14,7 @@ SLICE_BACK_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 # As in flow.mk, a stage starts again when one of its own inputs changed.
 SLICE_CTS_INPUTS = $(SLICE_DIR)/config_backend.mk $(SLICE_DIR)/fcu_slice.sdc \
   $(SLICE_DIR)/cts_pre.tcl $(SLICE_DIR)/cts_post.tcl $(SLICE_DIR)/figures.tcl
-SLICE_ROUTE_INPUTS = $(SLICE_DIR)/route_figures.tcl
+SLICE_ROUTE_INPUTS = $(SLICE_DIR)/route_pre.tcl $(SLICE_DIR)/route_figures.tcl
 SLICE_FINAL_INPUTS = $(SLICE_DIR)/final_figures.tcl
 
 # --------------------------------------------------------------------------

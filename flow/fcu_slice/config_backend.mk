@@ -19,6 +19,18 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(SLICE_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(SLICE_DIR)/cts_post.tcl
 
+# The stock choice was BUFx24 for every level. A BUFx12 tree, with wires
+# estimated on M5, keeps the insertion near 300 ps at less current in the
+# SRAM cluster, where the leaf buffers stay.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# Extraction after detailed routing took 23 ps of setup slack from the
+# global-route estimate in run S3, and one net left repair with its slew
+# 9% over the limit. Both repairs before routing keep that much in hand.
+export SETUP_SLACK_MARGIN = 25
+export SLEW_MARGIN        = 20
+export CAP_MARGIN         = 20
+
 # Hold is repaired with margin at the fast corner because flat timing of
 # the top reads hold inside a slice 4 to 6 ps worse than the slice alone.
 export HOLD_SLACK_MARGIN = 15
@@ -30,6 +42,7 @@ export HOLD_SLACK_MARGIN = 15
 export SKIP_ANTENNA_REPAIR          = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
+export PRE_GLOBAL_ROUTE_TCL  = $(SLICE_DIR)/route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(SLICE_DIR)/route_figures.tcl
 
 # --------------------------------------------------------------------------

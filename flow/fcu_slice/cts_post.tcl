@@ -46,11 +46,14 @@ while {[llength $pending]} {
 utl::info FLW 511 "[llength $clock_buffers] clock buffers, [llength $ungated_nets] ungated clock nets"
 
 # --------------------------------------------------------------------------
-# Clock buffers out of the SRAM cluster
+# Trunk buffers out of the SRAM cluster
 # --------------------------------------------------------------------------
 # The cluster draws the densest current of the slice, and the tree builder
-# puts trunk and leaf buffers in the channels between the banks. They are
-# moved to the nearest edge of the cluster's bounding box, outside it.
+# puts trunk buffers in the channels between the banks, where the centroid
+# of the sinks falls. Buffers that drive other clock buffers are moved to
+# the nearest edge of the cluster's bounding box, outside it. Leaf buffers
+# stay beside the channel registers they drive: moved out, their wires ran
+# up to 40 um and broke the clock slew limit (run S3).
 set cluster_xl [$core xMax]
 set cluster_yl [$core yMax]
 set cluster_xh [$core xMin]
@@ -73,12 +76,36 @@ proc inside_cluster {inst} {
   return [expr {$x > $xl && $x < $xh && $y > $yl && $y < $yh}]
 }
 
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set moved 0
+proc drives_clock_buffer {inst} {
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal] &&
+          [regexp {^(BUF|INV)x} [[[$load getInst] getMaster] getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set trunk_buffers {}
+set leaf_inside 0
 foreach inst $clock_buffers {
   if {![inside_cluster $inst]} {
     continue
   }
+  if {[drives_clock_buffer $inst]} {
+    lappend trunk_buffers $inst
+  } else {
+    incr leaf_inside
+  }
+}
+
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach inst $trunk_buffers {
   set box [$inst getBBox]
   set x   [$box xMin]
   set y   [$box yMin]
@@ -93,7 +120,6 @@ foreach inst $clock_buffers {
     set x [expr {$cluster_xl - [$box dx] - 2 * $row_height}]
   }
   $inst setLocation $x $y
-  incr moved
 }
 
 # Legalization alone would put some buffers back between the banks, where
@@ -114,60 +140,123 @@ foreach inst $held {
 }
 
 set still_inside 0
-foreach inst $clock_buffers {
+foreach inst $trunk_buffers {
   incr still_inside [inside_cluster $inst]
 }
-utl::info FLW 512 "$moved clock buffers moved out of the SRAM cluster, $still_inside left inside"
+utl::info FLW 512 "[llength $trunk_buffers] trunk buffers moved out of the SRAM cluster, $still_inside left inside; $leaf_inside leaf buffers stay with their registers"
 
 # --------------------------------------------------------------------------
 # SRAM clock pins onto the tree
 # --------------------------------------------------------------------------
-# Each bank takes the ungated net nearest its clock pin among those that
-# clock the clock gates. The bank is then clocked about one gate and one
-# gated branch ahead of the registers that drive it, which covers the
-# macro's 50 ps hold time without delay cells. Its inputs have the setup
-# time to spare.
-set gate_nets {}
-foreach net $ungated_nets {
-  set driver ""
-  set reaches_gate 0
+# A bank is clocked ahead of the arbiter registers that drive its inputs,
+# so that the macro's 50 ps hold time needs few delay cells. Hung on the
+# register leaf nets, every bank input missed hold and repair stalled; hung
+# on the nearest net that clocks the gates, bank 2 came 110 ps early and its
+# BIST path missed setup (run S3). Each bank now takes the ungated net
+# within reach whose arrival at SS lies nearest to the median arrival of its
+# launching registers less the lead below.
+set bank_lead_ps  60.0
+set bank_reach_um 40.0
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      set reaches_gate 1
+      return $iterm
     }
   }
-  if {$driver ne "" && $reaches_gate} {
-    lappend gate_nets [list $net $driver]
-  }
+  return ""
 }
-if {![llength $gate_nets]} {
-  utl::error FLW 513 "no ungated net clocks a clock gate"
+
+# Clock pins of the registers that reach a bank's inputs, through at most
+# a few gates
+proc launching_clock_pins {inst depth} {
+  set found   {}
+  set pending {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" &&
+        [[$iterm getMTerm] getName] ne "clk"} {
+      lappend pending [list [$iterm getNet] 0]
+    }
+  }
+  set seen [dict create]
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry net level
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      set clock  [$driver findITerm CLK]
+      if {$clock ne "NULL"} {
+        lappend found [$clock getName]
+      } elseif {$level < $depth} {
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend pending [list [$input getNet] [expr {$level + 1}]]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc median {values} {
+  set values [lsort -real $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
 }
 
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name net_name
-  set iterm [[$block findInst $inst_name] findITerm clk]
+  set inst  [$block findInst $inst_name]
+  set iterm [$inst findITerm clk]
   set pin   [$iterm getBBox]
   set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
 
+  set launch {}
+  foreach clock_pin [launching_clock_pins $inst 4] {
+    lappend launch [get_property [sta::find_pin $clock_pin] arrival_max_rise]
+  }
+  if {![llength $launch]} {
+    utl::error FLW 513 "$inst_name: no launching register found"
+  }
+  set target [expr {[median $launch] - $bank_lead_ps}]
+
   set best ""
-  set best_distance 0
-  foreach candidate $gate_nets {
-    lassign $candidate net driver
-    set box [$driver getBBox]
-    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) +
-                        abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+  foreach net $ungated_nets {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set box [[$driver getInst] getBBox]
+    set distance [expr {double(abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) +
+                               abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)) / $dbu}]
+    if {$distance > $bank_reach_um} {
+      continue
+    }
+    set arrival [get_property [sta::find_pin [$driver getName]] arrival_max_rise]
+    set error    [expr {abs($arrival - $target)}]
+    if {$best eq "" || $error < $best_error} {
+      set best       $net
+      set best_error $error
+      set best_info  [format "arrival %.1f ps, target %.1f ps, driver %.1f um away" \
+                        $arrival $target $distance]
     }
   }
+  if {$best eq ""} {
+    utl::error FLW 514 "$inst_name: no ungated clock net within $bank_reach_um um"
+  }
   $iterm connect $best
-  utl::info FLW 514 [format "%s clk on %s, driver %.1f um away" \
-    $inst_name [$best getName] [expr {double($best_distance) / $dbu}]]
+  utl::info FLW 515 "$inst_name clk on [$best getName], $best_info"
 }
 
 # --------------------------------------------------------------------------

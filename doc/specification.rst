@@ -40,6 +40,10 @@ SB_DEPTH is set at the first synthesis to bring the slice nearest 24,000
 cells (section 9). TRACK_DEPTH exceeds SB_DEPTH, so a full scoreboard can
 occur.
 
+The RTL is frozen at commit 6ff5ef8. A later change to it needs a reason
+from a sign-off report, a review or a failing test, and is listed with that
+reason in the run log.
+
 2 Clocks and resets
 ===================
 
@@ -471,6 +475,25 @@ and lookup ports lie on the die edge next to its outer edge.
 
 The size estimates are 24,000 cells per slice and 15,000 for the top logic,
 207,000 placed cells in all with 32 macros.
+
+The slice outline is fixed at RTL freeze from the scan-swapped netlist of
+24,877 cells. Its area budget is listed below.
+
+==========================  ==========
+item                        area (um2)
+==========================  ==========
+standard cells              2,906.7
+scan flop swap (2,763)      201.4
+taps and end caps           54
+SRAMs (4 x 16.72 x 42.0)    2,809.0
+total                       5,971
+==========================  ==========
+
+At 54% the core needs 11,058 um2. The core is 125.28 x 89.10 um (1.41:1,
+11,162 um2) in a die of 127.44 x 91.26 um, whose width is a common multiple
+of the site and the M5 pitch and whose height is a whole number of row
+pairs, so that a mirrored copy keeps its rails. Run S2 of the run log
+starts at 54.0% utilization and reads 53.3% after placement.
 
 10 Power
 ========

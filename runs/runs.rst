@@ -22,6 +22,7 @@ T1     fcu_top    placement      +5.2 ps     0          -8.8 ps    not read  n/a
                                                                                                  not kept
 T2     fcu_top    placement      +21.3 ps    0          -9.1 ps    not read  n/a    1,159 um2    fcu_top_place
 S3     fcu_slice  sign-off       -23.4 ps    -93 ps     +0.3 ps    0         0      3,507 um2    fcu_slice_route
+S4     fcu_slice  global route   +25.2 ps    0          +15.0 ps   0         n/a    not read     this table
 =====  =========  =============  ==========  =========  =========  ========  =====  ===========  ===============
 
 Run S1 had SB_DEPTH 16, and run S2 and later have 12. Run T1 placed the top
@@ -39,3 +40,19 @@ views with the scripts of flow/backend.mk, and through every sign-off
 check. It misses setup by 23.4 ps at SS, and clock slew, one data slew and
 the VSS drop exceed their limits. The DRC count is that of the router and
 of the deck's judged rules.
+
+Run S4 took the placement of run S2 through a new clock tree (commit
+bd5a0da): a BUFx12 tree in place of the stock BUFx24, only the trunk
+buffers moved out of the SRAM cluster, each bank hung on the clock net
+whose arrival lies nearest 60 ps ahead of its launching registers, 25 ps
+of setup margin and 20% slew and capacitance margins in the repairs, and
+the global-route capacity of M2 and M3 derated to 45% and 35%. After the
+tree, repair left setup +28.4 ps and hold +14.7 ps with 26,059 cells, and
+after global route setup +25.2 ps and hold +15.0 ps with 26,364 cells
+(27,040 in run S3). M2 demand fell from 102,714 to 78,222 of the global
+router's units, and the first pass of detailed routing left 9,223
+violations (11,269 in run S3). The run was stopped in detailed routing,
+because the flat IR run found that the slice's VSS drop lies on the M1 and
+M2 rails between M2 to M5 stacks 5.4 um apart, which only a new floorplan
+mends.
+

@@ -29,6 +29,17 @@ input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 # --------------------------------------------------------------------------
+# Power: the power-virus window of the workload run
+# --------------------------------------------------------------------------
+# Every slice sweeps a full-window clear while writes and lookups run at
+# full rate between the two figures that the workload run prints. Averaged
+# over the whole run, power would include the idle start and the drain.
+
+[power]
+from_ns = "virus_start_ns"
+to_ns   = "virus_end_ns"
+
+# --------------------------------------------------------------------------
 # Modes
 # --------------------------------------------------------------------------
 

@@ -104,22 +104,35 @@ foreach inst $clock_buffers {
   }
 }
 
+# Moved buffers go to one of three rows or columns in turn and keep four
+# free sites either side, because bunched on one rail they made the worst
+# VDD drop of run S3 at the cluster's south-west corner.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set turn 0
 foreach inst $trunk_buffers {
   set box [$inst getBBox]
   set x   [$box xMin]
   set y   [$box yMin]
+  set step [expr {2 + $turn % 3}]
   set to_south [expr {$y - $cluster_yl}]
   set to_north [expr {$cluster_yh - $y}]
   set to_west  [expr {$x - $cluster_xl}]
   if {$to_south <= $to_north && $to_south <= $to_west} {
-    set y [expr {$cluster_yl - 2 * $row_height}]
+    set y [expr {$cluster_yl - $step * $row_height}]
   } elseif {$to_north <= $to_west} {
-    set y [expr {$cluster_yh + $row_height}]
+    set y [expr {$cluster_yh + ($step - 1) * $row_height}]
   } else {
-    set x [expr {$cluster_xl - [$box dx] - 2 * $row_height}]
+    set x [expr {$cluster_xl - [$box dx] - $step * $row_height}]
   }
   $inst setLocation $x $y
+  incr turn
+}
+set padded {}
+foreach inst $trunk_buffers {
+  lappend padded [sta::find_instance [$inst getName]]
+}
+if {[llength $padded]} {
+  set_placement_padding -instances $padded -left 4 -right 4
 }
 
 # Legalization alone would put some buffers back between the banks, where

@@ -14,10 +14,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # --------------------------------------------------------------------------
 # Core grid: rails, M5 and M6 straps, supply pins on M6
 # --------------------------------------------------------------------------
+# M5 is at half the M6 pitch. At 5.4 um, rails between two stacks dropped
+# 1.4% of VSS under the clock buffers at the mouth of the bank 2 and 3
+# channel (run S3, flat IR run), most of it along the M1 and M2 rails.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe  -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe  -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe  -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe  -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -15,6 +15,7 @@ all: test
 include flow/flow.mk
 include flow/top.mk
 include scripts/checks.mk
+include scripts/ir.mk
 -include flow/abstract.mk
 -include flow/backend.mk
 

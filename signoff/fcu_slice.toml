@@ -6,6 +6,19 @@ include = "signoff/fcu_slice.limits.toml"
 design  = "designs/fcu_slice.json"
 
 # --------------------------------------------------------------------------
+# Layout: synthesis netlist and final database of the flow (make slice-final)
+# --------------------------------------------------------------------------
+
+[vars]
+synth_run = "build/orfs/results/asap7/fcu_slice/base"
+final_run = "build/orfs/results/asap7/fcu_slice/base"
+
+[files]
+synth = "$synth_run/1_2_yosys.v"
+odb   = "$final_run/6_final.odb"
+gds   = "$final_run/6_final.gds"
+
+# --------------------------------------------------------------------------
 # Macros
 # --------------------------------------------------------------------------
 

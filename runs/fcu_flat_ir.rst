@@ -1,0 +1,226 @@
+.. ==========================================================================
+.. fcu_flat_ir.rst : flat static IR drop of the die
+.. ==========================================================================
+
+==========================
+fcu_top flat static IR
+==========================
+
+1 Result
+========
+
+The power grid of the whole die was solved as one resistive network per
+rail with ``make flat-ir``. The network holds the top's grid from M1 to M9
+and all eight copies of the slice's grid from M1 to M6, joined through the
+top's V6 vias on the slices' M6 pins, and it is fed at the bump points of
+the bump list on M9.
+Every standard cell draws its own current at the M1 node under its supply
+pin, and each SRAM draws 3.5 mW spread over the nodes on its M4 supply
+pins. The inputs were the routed slice of run S3 and the placed top of run
+T2, whose grid is complete and does not change with routing. The limit in
+section 10 of the specification is 3% of 0.63 V, 18.9 mV, at 1.25 times
+the power-virus load. Both rails pass at that load, VSS with 2.2 mV to
+spare. The SRAM power is an estimate, so every figure below is one too.
+
+The drop of each rail at 1.25 times the virus load is listed below. The
+drop at the slice pins is the top's share, from the bumps to the slices'
+M6 pins.
+
+======  ========================  ===================  ================================  ======
+rail    worst drop                slice pins, worst    place of the worst drop           result
+======  ========================  ===================  ================================  ======
+VDD     11.86 mV (1.88%)          9.05 mV (1.44%)      u_slice_2, slice (54.16, 82.89)   PASS
+VSS     16.72 mV (2.65%)          7.59 mV (1.20%)      u_slice_2, slice (99.63, 38.88)   PASS
+======  ========================  ===================  ================================  ======
+
+At the virus load itself the top's share is 7.24 mV (1.15%), within its
+1.6% of section 10 of the specification. The slice's own drop is not
+within its 0.8% (section 4), as its sign-off run found, but the sum of the
+two stays within 3% at 1.25 times the load.
+
+The worst drop lies at the same place of the slice in all eight copies,
+and the copies differ by 1.7 mV (VSS) and 2.6 mV (VDD) according to their
+distance from the nearest bumps. The map (fcu_ir_map.png, drawn by
+``make flat-ir-record``) shows both rails with the slices, the SRAMs in
+the colour of their worst pin node, the keep-outs hatched in red, the
+bumps of each rail as white circles and the five worst places marked H1
+to H5.
+
+2 Load
+======
+
+The slice's activity is that of sign-off's power check on the routed
+netlist of run S3, counted only over the power virus of the bench run
+``test=workload`` (virus_start_ns to virus_end_ns, 1,211.6 to 1,636.4 ns).
+Power is computed per instance at SS with sign-off's parasitics and port
+constraints, and with the SRAM view that has no power tables, so each SRAM
+counts 3.5 mW and nothing else. The top's activity comes from the same
+check run on the placed top over the same window. Sign-off's check stops
+there, since a placed top has no routed net to extract, so the top's
+power is computed with wires estimated from placement. The activity covers
+94% of the top's pins (98% of the slice's). The placed top has no clock
+tree, so its clock buffers are missing from its power. With every top net
+taken instead to toggle 0.2 times a cycle, the top drew 4.82 mW and the
+worst drops rose by 0.01 to 0.02 mV.
+
+=========================  ==============  ============
+load                       per copy        die
+=========================  ==============  ============
+slice logic                6.71 mW         53.7 mW
+SRAMs, 4 x 3.5 mW          14.00 mW        112.0 mW
+top cells                                  1.27 mW
+total at the virus load                    167.0 mW
+total at 1.25 times                        208.7 mW
+=========================  ==============  ============
+
+Sign-off's own power check of the slice averages the whole workload run,
+of which the virus is a quarter, and gives 30.17 mW with each SRAM
+counted twice (2.98 mW from Liberty and 3.5 mW added). Over the virus
+alone the slice logic draws 6.71 mW against 4.24 mW over the whole run.
+``make sram-power`` reports the SRAMs at 67.6% of the slice's power and
+97.8% of the power inside the cluster's bounding box (3.75 W/mm2 over
+3,818 um2), and checks that no SRAM row still carries Liberty power.
+
+3 Network
+=========
+
+Each rail has 1.20 million nodes and 1.77 million resistors. Wire
+resistance is the sheet resistance of the platform's RC settings at each
+layer's minimum width (M1 1.268, M2 0.832, M5 0.463, M6 0.380 and M7 0.401
+ohm per square), with M8 and M9 at M7's value as in sign-off's own drop
+analysis. A via is its cut layer's resistance over its cuts, where a bar
+cut counts the cuts of its cut class (the slice's M5 to M6 vias have two
+bars of eight). The M1 to M2 via arrays along the rails are spread over
+the rail nodes. The system is factored without pivoting in 13 to 26 s per
+rail on one thread, and the whole run takes about 60 s. Before it, the two
+activity runs take 16 minutes (slice) and 3.5 minutes (top) on two jobs,
+and the power of each instance about a minute.
+
+4 Agreement with sign-off
+=========================
+
+``make flat-ir-validate`` feeds the slice alone at its M6 pins with
+sign-off's own instance power of the same virus window, SRAMs counted
+twice as sign-off counted them, and compares the result with sign-off's
+drop check of that run.
+
+======  ========================  ========================  ================================
+rail    sign-off                  this script               place
+======  ========================  ========================  ================================
+VDD     3.75 mV (0.595%)          4.91 mV (0.78%)           (54.16, 82.89), both
+VSS     9.03 mV (1.43%)           10.19 mV (1.62%)          (99.63, 38.88), both
+======  ========================  ========================  ================================
+
+Both find the worst drop at the same cell. Over the 64,920 instances the
+mean drop agrees within 6% and the correlation is 0.995. At the two worst
+places the script reads 13% (VSS) and 31% (VDD) more, because the drop
+there runs along a few um of M1 and M2 rail. With the same current on the
+same stretch, sign-off's solver reads about 14% less drop along it than
+the two rails' sheet resistance gives, and the cause of that difference
+was not found. The script is the more pessimistic of the two. On the
+slice's first sign-off run (whole workload, 0.58% and 1.42%) the script
+read 0.77% and 1.61%.
+
+Counting each SRAM at 3.5 mW alone does not move the slice's worst drop
+(4.91 and 10.19 mV again), because both places are fed by straps outside
+the banks. The slice's VSS miss of its 0.8% share is therefore not an
+effect of the SRAM power being counted twice.
+
+5 Hot spots
+===========
+
+The places of the five worst drops of each rail are listed below, with
+their cause and the fix proposed. Slice coordinates are those of the slice
+drawn in R0.
+
+====  ======  ============  ==============================  ======================================
+spot  rail    drop          place                           cause and fix
+====  ======  ============  ==============================  ======================================
+H1    VSS     16.72 mV      slice (99.63, 38.88), all       clkbuf_leaf_14_core_clk and
+              (15.1 to      copies                          delaybuf_2_core_clk (BUFx24) at the
+              16.7)                                         west end of a 9.8 um rail segment at
+                                                            the mouth of the channel between banks
+                                                            2 and 3. The segment has one via stack
+                                                            (x = 103.98 um), 4.35 um away. The
+                                                            segment starts 0.07 um east of the M5
+                                                            strap at x = 98.58 um, so no stack
+                                                            joins them. Move both buffers next to
+                                                            the stack or out of the channel mouth,
+                                                            or add an M2 to M5 stack at the west
+                                                            end
+H1    VDD     11.86 mV      slice (54.16, 82.89), all       Root buffers clkbuf_1_0__f_core_clk
+              (9.2 to       copies                          and clkbuf_1_1__f_core_clk_regs
+              11.9)                                         (BUFx24) with two more tree buffers,
+                                                            0.19 mW within 3 um, on the rail at
+                                                            y = 82.89 um just above bank 0, between
+                                                            stacks 5.4 um apart. Also VSS H2
+                                                            (10.3 mV). Spread
+                                                            them over three rows, or add a stack at
+                                                            x = 54 um in the channel between banks
+                                                            0 and 1
+H2    VDD     8.58 mV       slice (54.16, 39.15)            Trunk buffers clkbuf_0_core_clk_regs
+                                                            and clkbuf_regs_0_core_clk, moved out
+                                                            of the cluster to its lower edge, with
+                                                            the gated-clock buffers of the write
+                                                            unit. VSS H4 (8.0 mV) is the next group
+                                                            under bank 0, at (42.17, 34.56), and
+                                                            VSS H5 (7.1 mV) the trunk buffers under
+                                                            the channel between banks 0 and 1, at
+                                                            (58.91, 39.42). Spread the moved
+                                                            buffers along the edge
+H3    VDD     8.43 mV       u_slice_3, slice (126.34,       The die's north-east corner, over bank
+                            82.89)                          3, has no VDD bump within 50 um, and
+                                                            the slice pins there drop 9.05 mV.
+                                                            Only this copy, H5 is the same place.
+                                                            Widen the M8 and M9 VDD straps over the
+                                                            corner if the margin must grow
+H4    VDD,    8.3 mV        slice (33.21, 74.25)            delaybuf_6_core_clk and
+      VSS H3                                                clkbuf_leaf_12_core_clk west of bank 0
+====  ======  ============  ==============================  ======================================
+
+Every hot spot of the slice is a pair or group of BUFx24 clock buffers on
+one rail, placed where the tree builder's buffers were moved out of the
+SRAM cluster in run S3 (its record, section 3). The SRAM pins drop 5 mV on
+average, and at worst 10.3 mV (VDD, bank 3 of u_slice_3 at the die's
+corner) and 8.9 mV (VSS). No strap, via or buffer move has been made yet, so the
+requirement's list of fixes at each hot spot is still open.
+
+6 Checks seen to fail
+=====================
+
+``make flat-ir-faults`` runs both checks on bad inputs. With the bump list
+tests/cases/bumps_cluster_removed.toml, which lacks the three bumps over
+and beside the SRAM cluster of u_slice_2, the flat check fails:
+
+.. code-block:: text
+
+   VDD  worst drop        17.93 mV   2.85 %  at (319.84, 197.91) um M1 in u_slice_2 (slice (54.16, 82.89))
+   VSS  worst drop        21.44 mV   3.40 %  at (365.31, 153.90) um M1 in u_slice_2 (slice (99.63, 38.88))
+   VSS  FAIL  3.40 % against 3.00 % at 1.25 times the load
+
+With tests/cases/sram_power_liberty_kept.tsv, whose SRAM rows carry the
+Liberty power of the slice's first sign-off run, the SRAM check fails:
+
+.. code-block:: text
+
+   FAIL: g_bank[0].u_sram.u_macro still counts 2.985 mW of Liberty power (2.852 mW internal) on top of the 3.5 mW estimate
+
+The flat check also stops with a FAIL line when a database, power file or
+bump list cannot be read, when more than 1% of the power names no cell of
+the database, when a bump or a top via lands on no strap, when a load has
+no path to a bump, and when the solution does not meet the equations. The
+power step stops when the activity covers less of the pins than it should
+(95% for the slice, 90% for the placed top).
+
+7 Estimated and not checked
+===========================
+
+The SRAM power of 3.5 mW is an estimate, and every drop above rests on it.
+The top's power rests on a placed netlist with estimated wires and no
+clock tree, and 6% of its pins have no simulated activity. All eight
+slices take the activity of u_slice_0, since sign-off simulates the named
+copy only and the virus loads every slice alike. The bumps are ideal
+sources at their M9 points, with no bump, package or board resistance.
+The analysis is static, and current density is not judged. The top is
+the placed database, so a routed top must be run again, although its grid
+is not expected to change.

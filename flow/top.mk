@@ -22,7 +22,8 @@ SLICE_LIB_FAST ?= $(SLICE_VIEWS)/fcu_slice_fast.lib
 # Four threads while the slice flow runs beside it. DFFHQx4 has no scan
 # twin and goes on the command line, where the platform cannot reset it.
 TOP_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath $(TOP_DIR)/config.mk) \
+  DESIGN_CONFIG=$(abspath $(TOP_DIR)/config.mk) $(TOP_SETTINGS)
+TOP_SETTINGS = \
   WORK_HOME=$(TOP_WORK) \
   FLOW_VARIANT=$(TOP_VARIANT) \
   NUM_CORES=4 \

@@ -151,11 +151,13 @@ gatesim       all 24 runs stop at cycle 0                    Top assertions (fcu
 record        no row                                         runs/signoff.csv has no fcu_slice row
 ============  =============================================  =====================================
 
-Power and drop count each bank twice, at 3.0 mW from its Liberty internal
-power and 3.5 mW from the limits, so 25.9 of the 30.2 mW are macro power
-and the drop is overstated near the cluster. The run-time copy of the SRAM
-view without power tables that the power section of the specification
-calls for is not yet in place.
+Power counts each bank twice, at 3.0 mW from its Liberty internal power
+and 3.5 mW from the limits, so 25.9 of the 30.2 mW are macro power. This
+was first taken for the cause of the VSS miss. The flat IR run
+(fcu_flat_ir.rst) showed that with each bank counted once the worst drop
+stays where it is: it lies along a 9.8 um segment of the M1 and M2 rails
+at the mouth of the bank 2 and 3 channel, whose only M2 to M5 stack is
+4.35 um from the two moved BUFx24 buffers.
 
 5 Views
 =======

@@ -16,6 +16,7 @@ include flow/flow.mk
 include flow/top.mk
 include scripts/checks.mk
 include scripts/ir.mk
+include scripts/sta.mk
 -include flow/abstract.mk
 -include flow/backend.mk
 

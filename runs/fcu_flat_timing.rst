@@ -1,0 +1,244 @@
+.. ==========================================================================
+.. fcu_flat_timing.rst : flat timing of the top with eight slices
+.. ==========================================================================
+
+=====================================
+Flat timing of fcu_top and its slices
+=====================================
+
+1 Result
+========
+
+The whole unit was timed flat in OpenSTA with ``scripts/flat_timing``:
+the top's netlist and parasitics, and the routed slice of run S3 with its
+netlist and SPEF read once for each of the eight copies (``read_spef -path
+u_slice_N``). Both modes were timed at SS, TT and FF, setup and hold, with
+propagated clocks, 5% derates early and late on cells and nets, 10% on the
+SRAMs and the clock uncertainty of the specification (30 ps setup, 8 ps
+hold). The run was:
+
+.. code-block:: text
+
+   scripts/flat_timing --top-odb build/orfs/results/asap7/fcu_top/base/3_place.odb \
+     --slice-netlist build/slice_views_s3/6_final.v --slice-spef build/slice_views_s3/6_final.spef \
+     --slice-report build/slice_back/signoff/report.json --out build/flat_timing/dev/run2
+
+No routed top exists yet, so the top was taken from its placed database
+(run T2). A stock clock tree was built in a run-time copy and its wires
+were estimated from placement (section 2). The slice figures are those of
+the extracted slice, but every top and boundary figure rests on that
+estimate and on the stock tree, and is not a figure of the design.
+
+The verdict was FLAT_TIMING FAIL. The slack of each session is listed
+below, in ps, with its runtime.
+
+======  ======  =========  ==========  ========  =========  =======
+mode    corner  setup WNS  setup TNS   hold WNS  hold TNS   minutes
+======  ======  =========  ==========  ========  =========  =======
+func    SS      -610.3     -141,322    -606.3    -51,114    6.5
+func    TT      -228.0     -10,662     -452.3    -38,072    7.3
+func    FF      -3.2       -3.2        -365.5    -32,593    7.3
+shift   SS      +4,267.0   0           -606.3    -51,114    6.3
+shift   TT      +4,451.2   0           -452.3    -38,072    6.1
+shift   FF      +4,541.9   0           -365.5    -32,593    6.5
+======  ======  =========  ==========  ========  =========  =======
+
+Hold is the same in both modes, because case analysis on ``scan_en``
+selects the flop's internal multiplexer and leaves the checks on D and SI
+in place. The slice's own sign-off shows the same.
+
+Each endpoint's worst path is counted as a slice path when both of its
+ends lie in one copy, as a top path when neither does, and as a boundary
+path otherwise. The worst slack of each kind, in ps, is listed below with
+the number of failing endpoints (slice, top, boundary).
+
+======  ======  =====  =======  =======  ========  ==========
+mode    corner  check  slice    top      boundary  failing
+======  ======  =====  =======  =======  ========  ==========
+func    SS      setup  -33.0    -610.3   -591.5    125/324/140
+func    SS      hold   +6.7     -606.3   -464.1    0/348/17
+func    TT      setup  +201.4   -228.0   -189.9    0/114/64
+func    TT      hold   -2.3     -452.3   -324.1    2/399/8
+func    FF      setup  +312.5   -3.2     +14.9     0/1/0
+func    FF      hold   -11.1    -365.5   -251.2    81/424/8
+======  ======  =====  =======  =======  ========  ==========
+
+2 Inputs and estimates
+======================
+
+The inputs and what each of them rests on are listed below.
+
+=================  ===================================================
+input              source
+=================  ===================================================
+slice netlist      build/slice_views_s3/6_final.v (run S3, routed)
+slice parasitics   build/slice_views_s3/6_final.spef, for all eight
+                   copies and all three corners
+top netlist        written from the placed top (run T2) after a stock
+                   clock tree, without taps, fillers and decaps
+top parasitics     estimated from placement by ``estimate_parasitics
+                   -placement`` with the platform's wire RC
+Liberty            ASAP7 NLDM views of LVT, RVT and SLVT at the corner,
+                   and fakeram_256x64 (typical view only)
+constraints        flow/fcu_top/fcu_top.sdc (func) and
+                   flow/fcu_top/fcu_top_shift.sdc (shift)
+=================  ===================================================
+
+The ORFS SPEF of the slice is the file that sign-off extracts, line for
+line apart from its date. ASAP7 has one set of extraction rules, so the
+same parasitics serve SS, TT and FF, as they do in sign-off.
+
+The placed top has no clock tree, and its ``core_clk`` port drives 443
+sinks through one net. Timed so, with the input's driving cell and
+estimated wire, the clock reached the slices with a slew of 1.15 ns and
+every figure was an artifact of that net. The script therefore builds a
+tree with the stock tree builder (BUFx12) in its own copy of the
+database. That tree balances the slices to their Liberty insertion delay
+of 326 to 346 ps, and puts 126 delay buffers into the register branches.
+At SS it clocks the register block at 1,313 ps, against about 630 ps for
+the top's core_clk registers and 710 ps for the slices' registers, so
+cfg_clk arrives some 600 ps late. No hold repair follows it.
+
+The top's SDC places port delays at the mean clock arrival of the
+registers. Flat, that mean counts the slices' 22,104 registers as well as
+the top's own, where the top's own sign-off counts only the top's.
+
+ICG cells get a run-time copy of their SEQ library in which the first
+clock arc has no ``when`` condition, as in sign-off, so that OpenSTA
+passes rising edges through a gate whose test enable is held at 1 in
+shift mode.
+
+3 Slice paths, flat against alone
+=================================
+
+The worst path inside a copy, flat, is compared below with the slice's
+own sign-off of run S3, in ps. The slice's own figure includes its port
+paths, which count from a budget there and from top registers here.
+
+======  ======  =====  ===========  ===========  ===========
+mode    corner  check  slice alone  slice flat   difference
+======  ======  =====  ===========  ===========  ===========
+func    SS      setup  -23.4        -33.0        -9.6
+func    SS      hold   +10.4        +6.7         -3.7
+func    TT      setup  +205.6       +201.4       -4.2
+func    TT      hold   +8.5         -2.3         -10.8
+func    FF      setup  +267.6       +312.5       port path alone
+func    FF      hold   +0.3         -11.1        -11.4
+======  ======  =====  ===========  ===========  ===========
+
+At SS and FF the worst paths are those of the slice alone. At SS it is the clock-gate
+enable in the write unit (``u_l2_write.plan_read_done`` into
+``u_l2_write.g_queue[1].u_gate.u_icg``), and at FF the hold path from
+``u_l2_write.middle_data[26]`` into the SI pin of
+``u_lookup.lkp_state_valid``:
+
+.. code-block:: text
+
+   alone  0.0003 slack (MET)
+   flat   291.4 ^ u_slice_0/clkbuf_0_core_clk/Y (BUFx24_ASAP7_75t_L)
+          321.6 ^ u_slice_0/delaybuf_10_core_clk/Y (BUFx24_ASAP7_75t_L)
+          -26.4   clock reconvergence pessimism
+          -11.1   slack (VIOLATED)
+
+The slice's tree splits into its two root branches (``clkbuf_0_core_clk``
+and the delay chain to ``core_clk_regs``) at the slice's clock pin, so
+the pin's net is not common to launch and capture and earns no
+pessimism credit. Flat, that net is driven by a top leaf buffer through
+the top's wire, and the first buffer on each branch takes 98 and 101 ps
+at FF, against 22 and 21 ps with the ideal source of the slice's own
+session. The derates on that extra delay cost 4 to 11 ps of hold on the
+paths between the branches, and the two copies at the west end
+(``u_slice_0`` and ``u_slice_4``) lose the most. A single root buffer at
+the slice's clock pin, ahead of both branches, would put the top's wire
+on the common path. Until then, the slice needs about 12 ps of hold
+margin at FF.
+
+4 Top and boundary paths
+========================
+
+The worst top and boundary paths all cross between cfg_clk and core_clk,
+through the divider's late gate. Setup fails from the register block into
+the slices' configuration registers, and hold from the slices' BIST flags
+into ``axi_rdata``:
+
+.. code-block:: text
+
+   setup SS  -591.5  u_regs.cfg_unit -> u_slice_3/unit_q
+   setup SS  -565.0  u_regs.cfg_window[0] -> u_slice_3/window_q[0]
+   hold SS   -464.1  u_slice_4/u_mbist.bist_fail[1] -> u_regs.axi_rdata[17]
+   hold FF   -251.2  u_slice_4/u_mbist.bist_fail[1] -> u_regs.axi_rdata[17]
+
+The worst top path, -610.3 ps of setup at SS, is the same crossing into
+``g_queue[3].u_queue.released``. The top's clock tree must balance
+cfg_clk with core_clk, as the specification requires (section 2.1), and
+the stock tree does not do so.
+
+Between core_clk registers the boundary misses setup only on the reset.
+The reset copy ``u_core_reset.reset_n[0]`` reaches ``l2w_ready`` in
+``u_slice_7`` with -7.1 ps of setup at SS, and the least hold is +22.4
+ps at FF (``g_queue[0].u_queue.sub_last[2]`` into ``u_slice_0``). The
+scan inputs, which the functional SDC gives 470 ps, run from the west
+edge straight to the first scan flop of each slice and miss setup there
+by up to 229.5 ps at SS (``scan_in[9]`` into ``u_slice_3``) and hold by
+10.4 ps at FF (``scan_in[2]`` into ``u_slice_0``). The top's own
+placed timing (run T2, ideal clocks, slices by their Liberty view)
+reported +21.3 ps of setup at SS and -9.1 ps of hold at FF, and has no
+figure yet with the tree. The comparison with the top's own sign-off
+waits for the routed top. The slice views of run S3 were written from
+constraints without a driving cell, so the slice's arcs in the top's own
+timing do not carry the delay of a port driver.
+
+5 Checks on the inputs
+======================
+
+``make flat-timing-faults`` runs two bad inputs at func and SS, and both
+fail for their own reason:
+
+.. code-block:: text
+
+   FAIL: u_slice_5 has no SPEF [func SS]
+   FAIL: check_setup: Warning: There are 2767 unclocked register/latch pins. (8695 lines in check_setup.rpt) [func SS]
+
+The first lists seven copies only (tests/cases/flat_timing_copy_without_spef.txt).
+The second leaves the clock pin of ``u_slice_2`` open in a run-time copy of
+the top netlist, and also draws three warnings from the SPEF reader. A
+link that leaves a cell without Liberty, more than ten driven nets without
+parasitics, more than ten warnings of the SPEF reader, and a SPEF whose
+design is not the one expected also fail the run, but have not been run
+as faults. No driven net was unannotated here. The 1,504 unannotated drivers that
+OpenSTA reports are the slices' dummy clock loads and unused tie cells,
+whose outputs have no load.
+
+6 Runtime
+=========
+
+Each session read its inputs alone, on one thread, and two sessions ran at
+a time, so the six took 20 minutes. A session held about 5 GB. The steps
+of the func session at SS are listed below.
+
+=================================  =======
+step                               seconds
+=================================  =======
+Liberty and netlists               18
+nine SPEF files                    80
+top SDC, delays, mean arrival      130
+clock check                        70
+setup reports and endpoints        73
+hold reports and endpoints         17
+=================================  =======
+
+The top's tree and estimate took 25 seconds before the sessions. A second
+run through ``make flat-timing``, beside other flows, gave the same
+figures in 23 minutes.
+
+7 Not done
+==========
+
+There is no routed top, so the top and boundary figures are estimates on
+a stock tree without hold repair, and no top figure is compared with the
+top's own sign-off. The slice SPEF of one extraction was used for every
+copy and corner, which is what sign-off does for ASAP7. Setup and hold
+were timed, and recovery, removal and clock-gating checks were enabled,
+but pulse width, slew, capacitance and clock skew were not reported. The
+run is to be repeated on ``build/orfs/results/asap7/fcu_top/route`` and
+``build/slice_views`` once they exist (``make flat-timing``).

@@ -1,0 +1,73 @@
+# ==========================================================================
+# eco.mk : post-route repair of the slice as its own flow variant
+# ==========================================================================
+
+# The ECO starts from a routed database with its SDC and SPEF beside it,
+# and writes the flow variant 'eco' in the same work area. ORFS's final
+# report and GDS steps then run on that variant as on the base run.
+ECO_SOURCE  ?= $(SLICE_RUN)/6_final.odb
+ECO_CORES   ?= 8
+ECO_VARIANT  = eco
+ECO_RUN      = $(SLICE_WORK)/results/asap7/fcu_slice/$(ECO_VARIANT)
+ECO_REPORTS  = $(SLICE_WORK)/reports/asap7/fcu_slice/$(ECO_VARIANT)
+
+# --------------------------------------------------------------------------
+# Repair margins
+# --------------------------------------------------------------------------
+# Unchanged nets keep their extracted parasitics, so the margins only cover
+# the estimate of the nets that the ECO routes again. Hold keeps 8 ps,
+# more than the 4 to 6 ps by which flat timing of the top reads hold
+# inside a slice worse than the slice alone.
+ECO_SETTINGS = FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) \
+  SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=8 SLEW_MARGIN=10 CAP_MARGIN=10
+SLICE_ECO_ORFS = $(SLICE_BACK_ORFS) $(ECO_SETTINGS)
+
+ECO_INPUTS = $(SLICE_DIR)/eco.tcl $(SLICE_DIR)/figures.tcl $(SLICE_DIR)/fcu_slice.sdc flow/eco.mk
+
+# --------------------------------------------------------------------------
+# Targets
+# --------------------------------------------------------------------------
+# The base run is brought up to date first only when the ECO starts from it.
+ECO_BASE = $(if $(filter $(SLICE_RUN)/6_final.odb,$(abspath $(ECO_SOURCE))),slice-final)
+
+.PHONY: slice-eco
+slice-eco: $(ECO_BASE)
+	$(MAKE) --no-print-directory -f $(SLICE_MAKEFILE) $(ECO_RUN)/fcu_slice.lef $(ECO_REPORTS)/eco_figures.txt
+
+# Source database, constraints and parasitics
+$(ECO_RUN)/6_0_source.odb: $(ECO_SOURCE)
+	mkdir -p $(ECO_RUN)
+	cp $(ECO_SOURCE:.odb=.sdc) $(ECO_RUN)/6_0_source.sdc
+	cp $(ECO_SOURCE:.odb=.spef) $(ECO_RUN)/6_0_source.spef
+	cp $(ECO_SOURCE) $@
+
+# Repair, legalization and routing. The typ corner is loaded for the
+# clock pin slew.
+$(ECO_RUN)/6_1_fill.odb: $(ECO_RUN)/6_0_source.odb $(ECO_INPUTS)
+	$(SLICE_ECO_ORFS) run CORNERS="slow typ fast" \
+	  RUN_SCRIPT=$(abspath $(SLICE_DIR)/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
+
+# Final report with extraction, netlist and GDS
+$(ECO_RUN)/6_final.gds: $(ECO_RUN)/6_1_fill.odb
+	$(SLICE_ECO_ORFS) do-6_report do-gds
+	cp $(ECO_RUN)/6_1_fill.sdc $(ECO_RUN)/6_final.sdc
+
+# Views for the top, as for the base run
+$(ECO_RUN)/fcu_slice.lef: $(ECO_RUN)/6_final.gds
+	for corner in $(SLICE_VIEW_CORNERS); do \
+	  $(SLICE_ECO_ORFS) run RUN_SCRIPT=$(abspath $(SLICE_DIR)/views.tcl) \
+	    CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+	openroad -python -no_splash -exit $(SLICE_DIR)/check_abstract.py \
+	  --lef $(ECO_RUN)/fcu_slice.lef --odb $(ECO_RUN)/6_final.odb
+
+# Slack and slew before and after, each from the flow's own extraction
+$(ECO_REPORTS)/eco_figures.txt: $(ECO_RUN)/6_0_source.odb $(ECO_RUN)/6_final.gds \
+                                $(SLICE_DIR)/eco_figures.tcl
+	$(SLICE_ECO_ORFS) run CORNERS="slow typ fast" \
+	  RUN_SCRIPT=$(abspath $(SLICE_DIR)/eco_figures.tcl) RUN_LOG_NAME_STEM=eco_figures_before \
+	  ECO_FIGURES_STEM=6_0_source ECO_FIGURES_TAG=before
+	$(SLICE_ECO_ORFS) run CORNERS="slow typ fast" \
+	  RUN_SCRIPT=$(abspath $(SLICE_DIR)/eco_figures.tcl) RUN_LOG_NAME_STEM=eco_figures_after \
+	  ECO_FIGURES_STEM=6_final ECO_FIGURES_TAG=after
+	cat $@

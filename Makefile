@@ -17,8 +17,11 @@ include flow/top.mk
 include scripts/checks.mk
 include scripts/ir.mk
 include scripts/sta.mk
--include flow/abstract.mk
--include flow/backend.mk
+include flow/abstract.mk
+include flow/backend.mk
+include flow/eco.mk
+include flow/top_backend.mk
+include flow/signoff.mk
 
 # --------------------------------------------------------------------------
 # Function: bench and mutants at both levels
@@ -86,7 +89,8 @@ ci-flow:
 	$(MAKE) --no-print-directory slice-early
 	$(MAKE) --no-print-directory slice-abstract-place
 	$(MAKE) --no-print-directory top-synth
-	signoff run signoff/fcu_top.toml --early $(TOP_RUN)/1_2_yosys.v -j 4 --out $(BUILD)/test/fcu_top_early
+	signoff run signoff/fcu_top.toml --early $(TOP_RUN)/1_2_yosys.v -j 4 --out $(BUILD)/test/fcu_top_early \
+	  -D top_run=$(TOP_RUN) -D slice_views=$(SLICE_VIEWS)
 
 ci-checks:
 	$(MAKE) --no-print-directory xcheck

@@ -2,8 +2,23 @@
 # fcu_top.toml : sign-off configuration of the top level
 # ==========================================================================
 
-include = "signoff/fcu_top.limits.toml"
+include = ["signoff/fcu_top.limits.toml", "flow/fcu_top/bumps.toml"]
 design  = "designs/fcu_top.json"
+
+# --------------------------------------------------------------------------
+# Layout: the routed top and the slice views it was built against
+# --------------------------------------------------------------------------
+# The supplies are fed at the bump points of the bump list (bumps.toml).
+
+[vars]
+top_run      = "build/orfs/results/asap7/fcu_top/route"
+slice_views  = "build/slice_views"
+slice_report = "build/signoff/fcu_slice/report.json"
+
+[files]
+synth = "$top_run/1_2_yosys.v"
+odb   = "$top_run/6_final.odb"
+gds   = "$top_run/6_final.gds"
 
 # --------------------------------------------------------------------------
 # Macros
@@ -64,9 +79,12 @@ reason = "scan flops are swapped and stitched by the flow after synthesis"
 # --------------------------------------------------------------------------
 # Hardened slice
 # --------------------------------------------------------------------------
-# Views of the placed slice until its routed views exist.
+# Views of the routed slice (make slice-publish). Its own sign-off report
+# stands for its layout and netlist.
 
 [[macro]]
-name = "fcu_slice"
-lef  = "build/slice_abstract_place/fcu_slice.lef"
-lib  = { slow = "build/slice_abstract_place/fcu_slice_slow.lib", fast = "build/slice_abstract_place/fcu_slice_fast.lib", typical = "build/slice_abstract_place/fcu_slice_typ.lib" }
+name   = "fcu_slice"
+lef    = "$slice_views/fcu_slice.lef"
+lib    = { slow = "$slice_views/fcu_slice_slow.lib", fast = "$slice_views/fcu_slice_fast.lib", typical = "$slice_views/fcu_slice_typ.lib" }
+gds    = "$slice_views/6_final.gds"
+report = "$slice_report"

@@ -1,0 +1,65 @@
+# ==========================================================================
+# top_backend.mk : top clock tree, routing, GDS and sign-off targets
+# ==========================================================================
+
+# The later stages read config_backend.mk, which includes config.mk. They
+# run in the work area and variant of top.mk, on the same four threads.
+SLICE_GDS ?= $(SLICE_VIEWS)/6_final.gds
+
+TOP_BACK_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(TOP_DIR)/config_backend.mk) $(TOP_SETTINGS) \
+  SLICE_GDS=$(SLICE_GDS)
+
+TOP_BACK_OUT = $(abspath build/top_back)
+TOP_LOG      = $(TOP_WORK)/logs/asap7/fcu_top/$(TOP_VARIANT)
+
+# --------------------------------------------------------------------------
+# Stage inputs
+# --------------------------------------------------------------------------
+# As in top.mk, a stage starts again when one of its own inputs changed.
+# The slice's Liberty and LEF restart synthesis and floorplan (top.mk), and
+# its GDS only the merge.
+TOP_CTS_INPUTS = $(TOP_DIR)/config_backend.mk $(TOP_DIR)/fcu_top.sdc \
+  $(TOP_DIR)/cts_pre.tcl $(TOP_DIR)/slice_ports.tcl $(TOP_DIR)/cts_post.tcl \
+  $(TOP_DIR)/figures.tcl
+TOP_ROUTE_INPUTS = $(TOP_DIR)/route_pre.tcl $(TOP_DIR)/route_figures.tcl
+TOP_FINAL_INPUTS = $(TOP_DIR)/final_pre.tcl $(TOP_DIR)/final_figures.tcl
+TOP_GDS_INPUTS   = $(SLICE_GDS)
+
+.PHONY: top-back-stamps
+top-back-stamps: top-stamps
+	@test -f $(SLICE_GDS) || { echo "fcu_top: no slice GDS at $(SLICE_GDS)"; exit 1; }
+	$(call top_stamp,cts,$(TOP_CTS_INPUTS),$(TOP_RUN)/4_1_cts.odb)
+	$(call top_stamp,route,$(TOP_ROUTE_INPUTS),$(TOP_RUN)/5_1_grt.odb)
+	$(call top_stamp,final,$(TOP_FINAL_INPUTS),$(TOP_LOG)/6_report.log)
+	$(call top_stamp,gds,$(TOP_GDS_INPUTS),$(TOP_RUN)/6_1_merged.gds)
+
+# --------------------------------------------------------------------------
+# Stages
+# --------------------------------------------------------------------------
+.PHONY: top-cts top-route top-final
+top-cts: top-back-stamps
+	$(TOP_ORFS) place
+	$(TOP_BACK_ORFS) cts
+
+top-route: top-cts
+	$(TOP_BACK_ORFS) route
+
+top-final: top-route
+	$(TOP_BACK_ORFS) finish
+
+# --------------------------------------------------------------------------
+# Sign-off and run record of the routed top
+# --------------------------------------------------------------------------
+# The configuration in signoff/ names the committed paths. The run reads a
+# copy under build/ that points at this variant and at SLICE_VIEWS.
+.PHONY: top-signoff top-route-record
+top-signoff: top-final
+	signoff run $(TOP_BACK_OUT)/fcu_top.toml -j 4 --out $(TOP_BACK_OUT)/signoff
+
+top_back_setting = $$($(TOP_BACK_ORFS) print-$(1) | sed -n 's/^$(1): //p')
+
+top-route-record:
+	klayout -zz -r $(TOP_DIR)/route_png.py -rd design=$(TOP_RUN)/6_final.def \
+	  -rd lefs="$(call top_back_setting,TECH_LEF) $(call top_back_setting,SC_LEF) $(call top_back_setting,ADDITIONAL_LEFS)" \
+	  -rd png=runs/fcu_top_route.png

@@ -71,3 +71,41 @@ $(ECO_REPORTS)/eco_figures.txt: $(ECO_RUN)/6_0_source.odb $(ECO_RUN)/6_final.gds
 	  RUN_SCRIPT=$(abspath $(SLICE_DIR)/eco_figures.tcl) RUN_LOG_NAME_STEM=eco_figures_after \
 	  ECO_FIGURES_STEM=6_final ECO_FIGURES_TAG=after
 	cat $@
+
+# --------------------------------------------------------------------------
+# Threshold-swap ECO: the last few misses, without new routing
+# --------------------------------------------------------------------------
+# A swap between flavours keeps the footprint, so the routed database only
+# needs a new extraction, final report and GDS. Variant 'vt' of fcu_slice.
+VT_SOURCE  ?= $(SLICE_RUN)/6_final.odb
+VT_VARIANT  = vt
+VT_RUN      = $(SLICE_WORK)/results/asap7/fcu_slice/$(VT_VARIANT)
+SLICE_VT_ORFS = $(SLICE_BACK_ORFS) FLOW_VARIANT=$(VT_VARIANT)
+
+VT_BASE = $(if $(filter $(SLICE_RUN)/6_final.odb,$(abspath $(VT_SOURCE))),slice-final)
+
+.PHONY: slice-eco-vt
+slice-eco-vt: $(VT_BASE)
+	$(MAKE) --no-print-directory -f $(SLICE_MAKEFILE) $(VT_RUN)/fcu_slice.lef
+
+$(VT_RUN)/6_0_source.odb: $(VT_SOURCE)
+	mkdir -p $(VT_RUN)
+	cp $(VT_SOURCE:.odb=.sdc) $(VT_RUN)/6_0_source.sdc
+	cp $(VT_SOURCE:.odb=.spef) $(VT_RUN)/6_0_source.spef
+	cp $(VT_SOURCE) $@
+
+$(VT_RUN)/6_1_fill.odb: $(VT_RUN)/6_0_source.odb $(SLICE_DIR)/eco_vt.tcl
+	$(SLICE_VT_ORFS) run CORNERS="slow fast" \
+	  RUN_SCRIPT=$(abspath $(SLICE_DIR)/eco_vt.tcl) RUN_LOG_NAME_STEM=6_0_eco_vt
+
+$(VT_RUN)/6_final.gds: $(VT_RUN)/6_1_fill.odb
+	$(SLICE_VT_ORFS) do-6_report do-gds
+	cp $(VT_RUN)/6_1_fill.sdc $(VT_RUN)/6_final.sdc
+
+$(VT_RUN)/fcu_slice.lef: $(VT_RUN)/6_final.gds
+	for corner in $(SLICE_VIEW_CORNERS); do \
+	  $(SLICE_VT_ORFS) run RUN_SCRIPT=$(abspath $(SLICE_DIR)/views.tcl) \
+	    CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+	openroad -python -no_splash -exit $(SLICE_DIR)/check_abstract.py \
+	  --lef $(VT_RUN)/fcu_slice.lef --odb $(VT_RUN)/6_final.odb

@@ -2,10 +2,11 @@
 # signoff.mk : both levels to GDS, sign-off and the project's scripts
 # ==========================================================================
 
-# The final slice is the routed base run. Its views are copied to one
-# folder, which the top's flow, the top's sign-off and the project's
-# scripts read. The ECO stage (make slice-eco) is not yet in this chain.
-SLICE_FINAL_RUN   = $(SLICE_RUN)
+# The final slice is the routed base run after its threshold-swap ECO
+# (make slice-eco-vt). Its views are copied to one folder, which the top's
+# flow, the top's sign-off and the project's scripts read. The ECO with
+# new cells and routing (make slice-eco) is not yet in this chain.
+SLICE_FINAL_RUN   = $(VT_RUN)
 SLICE_VIEWS_FINAL = $(abspath build/slice_views)
 TOP_FINAL_VARIANT = route
 TOP_FINAL_RUN     = $(TOP_WORK)/results/asap7/fcu_top/$(TOP_FINAL_VARIANT)
@@ -20,7 +21,7 @@ TOP_FINAL = TOP_VARIANT=$(TOP_FINAL_VARIANT) SLICE_VIEWS=$(SLICE_VIEWS_FINAL)
 # Slice views for the top
 # --------------------------------------------------------------------------
 .PHONY: slice-publish
-slice-publish: slice-views
+slice-publish: slice-eco-vt
 	@mkdir -p $(SLICE_VIEWS_FINAL)
 	cp $(addprefix $(SLICE_FINAL_RUN)/,$(SLICE_PUBLISHED)) $(SLICE_VIEWS_FINAL)/
 	cp $(SLICE_RUN)/1_2_yosys.v $(SLICE_RUN)/2_floorplan.odb $(SLICE_VIEWS_FINAL)/

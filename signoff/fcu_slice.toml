@@ -6,12 +6,13 @@ include = "signoff/fcu_slice.limits.toml"
 design  = "designs/fcu_slice.json"
 
 # --------------------------------------------------------------------------
-# Layout: synthesis netlist and final database of the flow (make slice-final)
+# Layout: synthesis netlist of the flow and the final database after the
+# threshold-swap ECO (make slice-eco-vt)
 # --------------------------------------------------------------------------
 
 [vars]
 synth_run = "build/orfs/results/asap7/fcu_slice/base"
-final_run = "build/orfs/results/asap7/fcu_slice/base"
+final_run = "build/orfs/results/asap7/fcu_slice/vt"
 
 [files]
 synth = "$synth_run/1_2_yosys.v"

@@ -88,3 +88,15 @@ lef    = "$slice_views/fcu_slice.lef"
 lib    = { slow = "$slice_views/fcu_slice_slow.lib", fast = "$slice_views/fcu_slice_fast.lib", typical = "$slice_views/fcu_slice_typ.lib" }
 gds    = "$slice_views/6_final.gds"
 report = "$slice_report"
+
+# --------------------------------------------------------------------------
+# Ports wired straight to the slices
+# --------------------------------------------------------------------------
+# Each slice's L2 write and lookup pins face the die edge 2.16 um from
+# their ports, with no row between. The slice's own port buffers drive and
+# read them, and the slice's budgets of 410 ps hold the top's 380 ps and
+# 30 ps of wire.
+
+[[timing.analog_port]]
+name   = ["l2w_*", "lkp_*"]
+reason = "wired straight to the slice pins 2.16 um away; the slice's own port buffers drive and read them, within its 410 ps budgets"

@@ -157,6 +157,10 @@ module fcu_tb;
     forever #(period_ns / 2.0) core_clk = ~core_clk;
   end
 
+  // The functional constraints leave scan_in without a setup check, since
+  // no run shifts: scan_en stays low in every run.
+  scan_held_low: assert property (@(posedge core_clk) scan_en == 1'b0);
+
   // ==========================================================================
   // Port sampler
   // ==========================================================================

@@ -28,6 +28,12 @@ set_clock_uncertainty -hold  8  [all_clocks]
 if {[info exists ::env(SIGNOFF_MODE)]} {
   # Scan shift is off in this mode.
   set_case_analysis 0 [get_ports scan_en]
+
+  # With scan_en low, a scan flop takes D and never SI, so scan_in reaches
+  # no flop in this mode. Its setup is timed in shift mode, against the
+  # 10 ns scan clock; the hold check stays. The bench asserts that scan_en
+  # stays low in every functional run (scan_held_low).
+  set_false_path -setup -from [get_ports scan_in*]
 } else {
   # The flow leaves scan_en free, so that the shift paths between scan
   # flops also get hold repair. scan_en switches only at the 10 ns scan

@@ -9,6 +9,10 @@ fcu_top flat static IR
 1 Result
 ========
 
+Sections 1 to 5 record the first run, on the slice of run S3. Section 6
+records the run on the slice of run S5, which is the design's present
+state: 1.61% (VDD) and 1.69% (VSS) at 1.25 times the virus load.
+
 The power grid of the whole die was solved as one resistive network per
 rail with ``make flat-ir``. The network holds the top's grid from M1 to M9
 and all eight copies of the slice's grid from M1 to M6, joined through the
@@ -224,3 +228,55 @@ sources at their M9 points, with no bump, package or board resistance.
 The analysis is static, and current density is not judged. The top is
 the placed database, so a routed top must be run again, although its grid
 is not expected to change.
+
+6 Run on the slice of run S5
+============================
+
+The flat grid was solved again with ``make flat-ir flat-ir-record
+sram-power`` on the final slice of run S5 (build/slice_views) and the top
+of run T3 after its clock tree (variant route, 4_cts.odb), whose grid is
+that of the routed top. The slice's activity, parasitics and port
+constraints are those of the slice's own sign-off run, counted over the
+virus window, and the top's activity comes from sign-off's power check
+on that database. Between the two runs the slice got M5 straps at 2.7 um
+in place of 5.4, a BUFx12 clock tree in place of BUFx24, and its moved
+trunk buffers spread over three rows (fcu_slice_s5.rst).
+
+======  ========================  ===================  ===========================  ======
+rail    worst drop                slice pins, worst    place of the worst drop      result
+======  ========================  ===================  ===========================  ======
+VDD     10.15 mV (1.61%)          8.88 mV (1.41%)      u_slice_3, bank 3 supply     PASS
+                                                       pins (125.41, 81.41)
+VSS     10.67 mV (1.69%)          7.46 mV (1.18%)      u_slice_7, slice (99.25,     PASS
+                                                       54.00), M1
+======  ========================  ===================  ===========================  ======
+
+The load at the virus is 162.1 mW: 20.0 mW per slice, of which 14.0 mW
+are the four SRAMs, and 2.1 mW of top cells. ``make sram-power`` reports
+the SRAMs at 70.0% of the slice's power and 97.4% of the power inside the
+cluster's bounding box, each counted at 3.5 mW with no Liberty power.
+
+The hot spots marked on the map (fcu_ir_map.png) are listed below with
+the largest loads within 3 um. The VDD worst place is the north-east
+corner of the die, where the nearest VDD bump is about 65 um away, and it
+is the top's share that makes it: 8.88 of its 10.15 mV are dropped before
+the slice pins.
+
+=====  ==========  ===============================  =====================================
+rail   drop        place (slice coordinates)        loads within 3 um
+=====  ==========  ===============================  =====================================
+VSS    10.67 mV    (99.25, 54.00), south of the     delaybuf_1_core_clk, BUFx12,
+                   bank 2 and 3 channel             0.042 mW
+VDD    8.46 mV     same place, u_slice_3            same buffer
+VSS    7.88 mV     (53.78, 83.16), above bank 0     clkbuf_1_0__f_core_clk and two
+                                                    more BUFx12, 0.072 mW
+VSS    6.37 mV     top spine, (144.83, 104.22)      three BUFx24 of the top's tree,
+       (die)                                        0.095 mW
+=====  ==========  ===============================  =====================================
+
+The fixes behind this run were straps (M5 at half the pitch), vias (an M2
+to M5 stack every 2.7 um along each rail) and clock-buffer changes (BUFx12
+in place of BUFx24, trunk buffers moved out of the cluster and spread).
+Every remaining hot spot sits on a clock buffer, and all are within the
+limit. The top's tree still uses BUFx24.
+

@@ -23,6 +23,8 @@ T1     fcu_top    placement      +5.2 ps     0          -8.8 ps    not read  n/a
 T2     fcu_top    placement      +21.3 ps    0          -9.1 ps    not read  n/a    1,159 um2    fcu_top_place
 S3     fcu_slice  sign-off       -23.4 ps    -93 ps     +0.3 ps    0         0      3,507 um2    fcu_slice_route
 S4     fcu_slice  global route   +25.2 ps    0          +15.0 ps   0         n/a    not read     this table
+S5     fcu_slice  sign-off       +6.1 ps     0          +1.0 ps    0         0      3,392 um2    fcu_slice_s5
+T3     fcu_top    global route   -162.5 ps   -695 ps    -14.1 ps   0         n/a    not read     fcu_top_route
 =====  =========  =============  ==========  =========  =========  ========  =====  ===========  ===============
 
 Run S1 had SB_DEPTH 16, and run S2 and later have 12. Run T1 placed the top
@@ -55,4 +57,21 @@ violations (11,269 in run S3). The run was stopped in detailed routing,
 because the flat IR run found that the slice's VSS drop lies on the M1 and
 M2 rails between M2 to M5 stacks 5.4 um apart, which only a new floorplan
 mends.
+
+Run S5 took the slice from a new floorplan, with M5 straps at 2.7 um, and
+the clock tree of run S4 with its moved buffers spread out, to GDS, and a
+threshold-swap ECO on the routed database then mended its last setup and
+hold misses (7 swaps). Its sign-off passed every check but the clock-pin
+slew of one gated branch and the record, which its second run writes.
+The flat IR run on it reads 1.61% (VDD) and 1.69% (VSS) at 1.25 times the
+virus load, against 3%.
+
+Run T3 took the top from synthesis through global routing against the
+views of run S3, which have the same LEF as those of run S5. Its slack is
+the flow's own, with both corners in one session, and covers the scan
+input paths that the functional constraints now leave without a setup
+check (commit 08f3faf). Detailed routing was restarted from global
+routing on 10 threads after the first attempt stopped, and had not ended
+when these figures were recorded, so the routed top, its GDS and its
+sign-off are open.
 

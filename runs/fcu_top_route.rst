@@ -1,0 +1,214 @@
+.. ==========================================================================
+.. fcu_top_route.rst : top clock tree, routing and first sign-off
+.. ==========================================================================
+
+===============================
+fcu_top clock tree and routing
+===============================
+
+1 Result
+========
+
+The top was synthesized, placed, clocked and globally routed against the
+views of the routed slice of run S3 (build/slice_views_s3), in the flow
+variant ``route`` with ``make top-route`` on 4 threads. The slice views
+carry the timing of run S3, and their SRAMs have a typical view only, so
+every figure below that crosses a slice pin is an estimate.
+
+Global routing ended with no overflow once the L2 write and lookup ports
+were wired straight to the slices (section 4). Detailed routing had run
+for 88 minutes, through two passes that left 3,533 and then 540
+violations, when this record was written. Fill, extraction, GDS and the
+sign-off of the layout had not yet run. The function checks of
+``signoff`` (lock, design, bench, coverage and mutants) passed on the
+current RTL.
+
+The figures after each stage are listed below, as the flow prints them
+(FIGURES lines). Setup is at SS and hold at FF, with the clock uncertainty
+and 5% derates of the specification. Up to global routing, wires are
+estimated. With both corners in one session, the flow reads hold into
+cfg_clk registers differently from sign-off (section 3), so its hold
+figures are not sign-off's.
+
+===========================  ========  =========  =========  ========  ========  ======  ======
+stage                        runtime   setup WNS  setup TNS  hold WNS  overflow  DRC     cells
+===========================  ========  =========  =========  ========  ========  ======  ======
+synthesis to placement       10 min    +2.5 ps    0          -9.0 ps                     7,803
+clock tree, before repair              -191.7 ps  -1,932 ps  -61.8 ps                    7,562
+clock tree, repaired         7 min     -150.5 ps  -779 ps    +14.9 ps                    9,241
+global route, repaired       5 min     -162.5 ps  -695 ps    -14.1 ps  0                 9,100
+detailed route, first pass   34 min                                              3,533
+detailed route, second pass  50 min                                              540
+===========================  ========  =========  =========  ========  ========  ======  ======
+
+Cells are the top's own standard cells, without slices, taps and fill.
+The clock tree stage before repair already has the 640 port buffers of
+section 4 removed. The first global route, before that change, ended with
+204,895 overflows.
+
+Timed as sign-off times it, one corner a session with the committed SDC
+and placement parasitics, the globally routed database reads as follows.
+
+=======  ==========  ==========  =============================================
+corner   setup WNS   hold WNS    worst endpoints
+=======  ==========  ==========  =============================================
+SS       -166.3 ps   -97.7 ps    setup: scan_in into u_slice_3 and u_slice_7;
+                                 hold: scan inputs of cfg_clk registers
+FF       +62.0 ps    -63.5 ps    hold: scan inputs of cfg_clk registers
+=======  ==========  ==========  =============================================
+
+2 Slice clocks
+==============
+
+The slice views count the slice's own tree into every arc at their pins.
+In run S3 the slice's port registers lie about 287 ps behind its clock pin
+at SS, so a slice pin must be clocked that much ahead of the top registers
+that talk to it. The slice pins are taken off the clock net before the
+tree is built (cts_pre.tcl), and after it (cts_post.tcl) they are given a
+branch of their own from the clock root, ahead of the top's trees.
+
+The tree builder, asked for a tree over the eight slice pins alone, gave
+them 250 to 364 ps with the outer slices last. The pins lie evenly along
+both edges of the spine, so the branch is now a binary tree of seven
+BUFx24, split at the median x and placed at the centre of the pins each
+buffer serves. It clocks every slice pin within 2 ps:
+
+.. code-block:: text
+
+   [INFO FLW-0713] u_slice_0 core_clk at 266.3 ps
+   [INFO FLW-0713] u_slice_3 core_clk at 264.6 ps
+   [INFO FLW-0713] u_slice_4 core_clk at 266.4 ps
+   [INFO FLW-0713] u_slice_7 core_clk at 264.7 ps
+
+The top's trees are then delayed behind the branch, one BUFx24 at a time,
+until the top registers' mean latency is nearest the slice pins' mean
+arrival plus 287 ps. Eight buffers were needed:
+
+.. code-block:: text
+
+   [INFO FLW-0712] 8 buffers ahead of the top trees, slice pins 265.5 ps,
+                   core_clk 552.6 ps, cfg_clk 607.2 ps at SS
+
+The slice registers are then clocked at about 553 ps at SS, level with
+the top registers. Letting the tree builder place the slices on its macro
+tree by their Liberty insertion delay (336 ps, that of the slice's latest
+register) gave 270 to 295 ps at the slice pins and 613 ps at the top
+registers, which is about 40 ps apart, with cfg_clk 364 ps late.
+
+3 cfg_clk
+=========
+
+The tree builder takes the divider's clock gate for a macro and put a
+string of 14 to 16 delay buffers ahead of it, which clocked the AXI4-Lite
+registers 230 ps after the core_clk registers. The string is removed, and
+the gate is hung on the ungated core_clk net whose arrival brings the two
+clocks' mean latencies nearest:
+
+.. code-block:: text
+
+   [INFO FLW-0711] 14 delay buffers ahead of the divider gate removed, gate
+                   on clknet_leaf_3_core_clk, core_clk 553.1 ps, cfg_clk
+                   572.8 ps at SS
+
+With both corners in one session, cfg_clk takes the slow corner's latency
+up to the divider (145 ps more than the fast one's) as its late latency
+at the fast corner too. Hold into cfg_clk registers then reads up to 145 ps
+worse in the flow than in sign-off, and the flow's first hold repair
+stopped on its buffer limit (RSZ-0060). Those paths now get a minimum
+delay in the flow, from the two clocks' mean latencies at FF, in place of
+the hold check. A first attempt that also added 145 ps of hold uncertainty
+from cfg_clk to core_clk was wrong, because the launch side takes the
+early latency, which is the fast corner's. The
+minimum delay is taken from the clocks' mean latencies and not from each
+register's, and the scan inputs of cfg_clk registers that take their data
+from core_clk registers still miss hold by 60 to 98 ps when timed one
+corner at a time:
+
+.. code-block:: text
+
+   u_regs.write_data[23]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)  428.71  365.16  -63.55 (VIOLATED)
+   u_regs.reset_n$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)         431.11  368.58  -62.53 (VIOLATED)
+
+4 L2 write and lookup ports
+===========================
+
+The first global route ended with 204,895 overflows on M3 and M5, all in
+gcells over the slices:
+
+.. code-block:: text
+
+   M3              600035        204414           34.07%             0 /  6 / 166533
+   M5              354391         46075           13.00%             0 /  3 / 38267
+
+The L2 write and lookup ports lie on the die edge 2.16 um from their slice
+pins, with no rows between. Placement put their 640 port buffers in the
+spine, and hold repair its buffers there too, so each of those wires
+crossed the slice twice where M1 to M6 are blocked. Each such port is now
+wired straight to its slice pin, whose own port buffer in the slice serves
+it, and the nets are kept from repair (slice_ports.tcl, before the clock
+tree and again before global routing). Global routing then ended with no
+overflow, the highest demand being 16.8% on M2.
+
+These ports now meet only the slices, so sign-off needs them listed as
+ports that meet only macros, with that reason (section 5).
+
+5 Sign-off
+==========
+
+The layout checks need the routed database. The function checks were run
+with ``signoff run ... --only lock,design,bench,coverage,mutants`` on a
+copy of signoff/fcu_top.toml that names this variant's files and the
+slice views, and passed. The copy also lists the L2 write and lookup
+ports under ``[[timing.analog_port]]``, with the reason of section 4, and
+takes its supply sources from the bump list (flow/fcu_top/bumps.toml).
+
+==========  ======  =================================================
+check       result  figure
+==========  ======  =================================================
+lock        pass    2 of 2 items
+design      pass    14 of 14 items
+bench       pass    15 of 15 items, 64 tiles a cycle, lookup latency 5
+coverage    pass    3 of 3 items
+mutants     pass    2 of 2 items
+==========  ======  =================================================
+
+From the timing above and the slice's own run, the following checks are
+expected to fail once the layout is signed off.
+
+============  =====================================================
+check         cause
+============  =====================================================
+slack         Hold at SS and FF on the scan inputs of cfg_clk
+              registers that follow core_clk registers in a chain.
+              The setup miss on the scan_in ports that feed slices 3
+              and 7 across the spine is gone from the functional mode,
+              which now leaves scan_in without a setup check, since
+              scan_en low selects D in every scan flop (commit
+              08f3faf, with the bench assertion scan_held_low).
+levels        The slice's run S5 ends SIGNOFF FAIL on its clock-pin
+              slew.
+record        runs/signoff.csv has no fcu_top row.
+============  =====================================================
+
+6 Not done
+==========
+
+The first detailed routing stopped in its third pass, when the session
+that ran it ended. It was started again from the globally routed
+database on 10 threads, and its first pass again left 3,533 violations.
+Its end, fill, extraction, the GDS with the slice merged in, the picture
+of the routed top and the sign-off of the layout had not run when this
+record was written. Each pass of the router took 34 to 50 minutes for
+9,100 cells, with 1.09 million V1 shapes in its region query, and the
+cause is not yet known. The GDS merge was tried on the globally routed
+database: the slice GDS went in with no orphan cell, and its SRAM cells
+are empty, since the platform ships no SRAM layout.
+
+The scan inputs of
+cfg_clk registers need hold repair in a session with the fast corner
+alone, or a minimum delay for each register from its own latency. The
+tree stage of this run ran before the slice port nets were kept from
+repair, and its hold buffers on those nets were removed again before
+global routing. The slice's clock latency of 287 ps is set by hand in
+config_backend.mk and must follow new slice views. Flat timing of the top
+with the slices was not run.

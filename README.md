@@ -9,52 +9,66 @@ each slice takes partial-tile writes from its L2 and answers one lookup per
 cycle. It is built in ASAP7 for 1.06 GHz as eight hardened copies of
 `fcu_slice` around the top level `fcu_top`.
 
-![Placed slice](runs/fcu_slice_place.png)
+![Routed slice](runs/fcu_slice_route.png)
 
-The placed slice (run S2): SRAM banks at the north-east corner with their
-pin edges in yellow, the sensor keep-out in red at the north-west corner.
+The routed slice (run S5): routing by layer, the four SRAM banks in dark
+grey with their M5 and M6 grid, and the sensor keep-out hatched in red at
+the north-west corner.
 
 ## Status
 
-The design is not signed off. Both levels are synthesized at full size and
-placed on their designed floorplans within the placement target, and the
-slice has been taken through its clock tree and global route. Detailed
-routing, GDS and the full sign-off run are the open work. The table
-below holds the targets against the measured results, with the run and
-the commit of each figure.
+The design is not signed off. The slice is routed and streamed, and its
+final sign-off run (S5) passes every check but one, the clock-pin slew of
+one gated branch. The flat static IR of the
+whole die, the main acceptance item, is within 3% per rail at 1.25 times
+the power-virus load. The top is placed, clocked and globally routed
+against the slice views, and its detailed routing, GDS and layout
+sign-off are open. The RTL is frozen at commit 6ff5ef8.
+
+The table below holds the targets against the measured results, with the
+run and the commit of each figure. The runs are listed in the run log
+(runs/runs.rst).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| sweep rate, aligned clear | 64 tiles/cycle/slice | 64.0 | bench test=workload, c7664e1 |
-| lookup latency | at most 7 cycles | 5 | bench test=workload, c7664e1 |
-| bench at both levels | every run passes | 12 of 12 | signoff bench, 9309a21 |
-| mutants caught, fcu_top | 85% / 70% | 100% / 100% | signoff mutants, b90721c |
-| mutants caught, fcu_slice | 85% / 70% | 93.3% / 100% | signoff mutants, 9309a21 |
-| coverage, lines and branches | 90% | passed | signoff coverage, 9b811f6 |
-| slice cells | about 24,000 | 24,877 synthesized, 23,717 placed | S2, 23fe830 |
+| static IR, whole die, 1.25 x virus load | at most 3% per rail | VDD 1.61%, VSS 1.69% | flat IR on S5 and T3, 14feb62 |
+| static IR, slice, virus load | at most 0.8% per rail | VDD 0.22%, VSS 0.55% | sign-off S5, 14feb62 |
+| slice setup and hold, SS and FF, both modes | slack not negative | setup +6.1 ps, hold +1.0 ps | sign-off S5, 14feb62 |
+| slice clock-pin slew at TT | at most 60 ps | 81.1 ps on 23 of 2,763 pins (open) | sign-off S5, 14feb62 |
+| slice DRC, LVS, GDS | clean, no class beyond a stock block's | passed | sign-off S5, 14feb62 |
+| top timing after routing | slack not negative | not signed off; flow hold misses of 60 to 98 ps on cfg_clk scan inputs (open) | T3, 5243c4e |
+| top DRC, LVS, GDS | clean | not run: detailed routing open | T3, 5243c4e |
+| flat timing across the hierarchy | slack not negative | not run on the final views (open) | |
+| sweep rate, aligned clear | 64 tiles/cycle/slice | 64.0 | sign-off S5 bench, 14feb62 |
+| lookup latency | at most 7 cycles | 5 | sign-off S5 bench, 14feb62 |
+| bench on RTL and netlists | every run passes | 12 of 12 runs, gatesim 24 of 24 | sign-off S5, 14feb62 |
+| mutants caught, fcu_top | 85% / 70% | 30 of 30 / 20 of 20 | CI, 0248b16 |
+| mutants caught, fcu_slice | 85% / 70% | 28 of 30 / 20 of 20 | sign-off S5, 14feb62 |
+| coverage, lines and branches | 90% | passed | sign-off S5, 14feb62 |
+| slice cells | about 24,000 | 24,873 synthesized, 26,707 routed | S5, 14feb62 |
 | slice starting utilization | 54% | 54.0% | S2, 23fe830 |
-| placed setup WNS, slice | no worse than -47 ps | +24.6 ps | S2, 23fe830 |
-| placed setup WNS, top | no worse than -47 ps | +21.3 ps (estimate, placed-slice abstract) | T2, 7d5a4fe |
-| slice after clock tree and global route | no overflow, timing nearly met | no overflow, WNS +0.2 ps, no hold violation | S3, 32902b7 |
-| SLVT share of cells | at most 25% | 20.3% (placed slice) | S2, 23fe830 |
-| power-virus write acceptance | full rate | 0.53 per cycle (open) | bench test=workload, c7664e1 |
-| static IR at 1.25 x virus load | at most 3% per rail | not run | |
-| timing closed after routing | slack not negative | not run | |
-| DRC, LVS, GDS | clean | not run | |
+| SLVT share of cells | at most 25% | slice 19.1%, top 7.6% | S5 and T3, 14feb62 |
+| power-virus write acceptance | full rate | 0.53 per cycle (open) | bench test=workload, 14feb62 |
 
 Figures that rest on the SRAM's typical-only view or on its 3.5 mW power
-estimate are estimates. Closed: the specification and its review, the two
-Murphi models (make model), the RTL of both levels, the bench with its
-reference model, constraints in both modes, both floorplans with the
-slice's power grid and the top's bump list, scan swap and stitching, and
-the project's own checks (floorplan, bumps, four-state run, scan shift,
-Vt share), each seen to fail on a bad input. Open:
+estimate are estimates, which covers every power and IR figure.
 
-- detailed routing, GDS, the hand-off views and the full sign-off run at
-  both levels, the top's clock tree, the IR map and the flat IR and flat
-  timing scripts;
+Closed: the specification and its review, the two Murphi models (make
+model), the RTL of both levels (frozen), the bench with its reference
+model, constraints in both modes, both floorplans with their power grids
+and the top's bump list, scan swap and stitching, the slice's back end to
+GDS and views with its threshold-swap ECO, and the project's own checks
+(floorplan, bumps, four-state run, scan shift, Vt share, SRAM power share,
+flat IR), each seen to fail on a bad input. Open:
+
+- the slice's clock-pin slew on one gated branch, which needs clock
+  buffers and so a routed ECO (make slice-eco exists, but its detailed
+  routing takes hours);
+- the top's detailed routing, GDS, layout sign-off and hold repair of the
+  cfg_clk scan inputs, and the flat timing run on the final views;
 - the power-virus write rate, short of full rate (specification 6.3);
-- coverage in CI and RTL freeze, which wait for the first routed run.
+- `make signoff` from a clean checkout: written, not yet run end to end.
+  The figures above come from the stages run one by one.
 
 `signoff/pending` lists the open items and two locked limits that differ
 from the statement of work (the planned cell counts).
@@ -64,15 +78,19 @@ from the statement of work (the planned cell counts).
 The tools are those installed on the build machine: `signoff` (the
 project's sign-off command), OpenROAD-flow-scripts with the asap7 platform,
 OpenROAD, Yosys, Verilator, Icarus Verilog 13 and KLayout. `make model`
-also needs rumur, which it installs.
+also needs rumur, and the flat IR script needs python3-scipy and
+python3-matplotlib; both targets install what is missing with apt.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench and mutants at both levels, the slice flow through placement with its checks, the early sign-off, and the project's own checks |
+| `make ci` | the test command: bench, mutants and coverage at both levels, the slice flow through placement with its checks, the early sign-off, and the project's own checks |
 | `make test` | bench and mutants at both levels |
+| `make signoff` | both levels to GDS, the sign-off of each, and the project's scripts on the final databases |
 | `make model` | the two Murphi models of the ordering rules |
-| `make slice-place`, `make top-place` | the flow of each level through placement |
-| `make xcheck`, `make scan-shift`, `make vt-share` | the four-state run, the scan shift run and the Vt share |
+| `make slice-place`, `make slice-final`, `make slice-eco-vt` | the slice flow through placement, to GDS, and its threshold-swap ECO |
+| `make top-place`, `make top-final` | the top flow through placement and to GDS |
+| `make flat-ir`, `make flat-timing` | the flat IR of the whole die and the flat timing of the hierarchy |
+| `make xcheck`, `make scan-shift`, `make vt-share`, `make sram-power` | the four-state run, the scan shift run, the Vt share and the SRAM power share |
 
 Results go to `build/`, which is not part of the repository.
 

@@ -500,8 +500,10 @@ starts at 54.0% utilization and reads 53.3% after placement.
 
 Slice signals use M1 to M6 and top signals M1 to M7. The slice's grid is M1
 and M2 rails with M5 and M6 straps, and its supply pins are its M6 straps.
-Over the SRAM cluster a denser M5 and M6 grid meets the macros' M4 supply
-pins, and the macros' pin edges are kept free of extra straps. The top adds
+The M5 straps are at half the M6 pitch, so that the M1 and M2 rails meet
+a stack to M5 every 2.7 um. Over each SRAM bank the M5 straps
+meet the macro's M4 supply pins and extra M6 straps halve the M6 pitch,
+and the macros' pin edges are kept free of extra straps. The top adds
 M7 straps to the slices' M6 pins, and M8 and M9 carry power only.
 
 Bumps are at a 50 um pitch, VDD and VSS alternating in a checkerboard on a

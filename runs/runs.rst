@@ -75,3 +75,10 @@ routing on 10 threads after the first attempt stopped, and had not ended
 when these figures were recorded, so the routed top, its GDS and its
 sign-off are open.
 
+The project's own checks were run on the final slice of run S5 and on the
+top of run T3 after its clock tree (4_cts.odb): the Vt share (SLVT 19.1%
+of the slice's cells and 7.6% of the top's), the scan shift through both
+slice chains and through all 18 chains of the top with the slice netlist
+in each copy, the four-state run with the slice's final netlist, and the
+floorplan and bump checks of both levels. All passed.
+

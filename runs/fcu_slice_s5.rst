@@ -127,8 +127,14 @@ clocks        clock-pin slew 81.1 ps at TT, limit 60, on   the gated branch of b
                                                            spread over 40 x 53 um, driven by
                                                            one BUFx12 outside the cluster
 record        no row                                       runs/signoff.csv had no fcu_slice
-                                                           row; written by a run with --record
+                                                           row
 ============  ===========================================  ====================================
+
+A second run with ``--record`` wrote the 18 main figures to
+runs/signoff.csv, with the same figures and the same verdict on every
+other check, so the run that the top's sign-off reads ends SIGNOFF FAIL
+on clocks alone. The clock slew stands in signoff/pending, which was
+written after both runs had started.
 
 The main figures of the run are listed below, with those of run S3.
 

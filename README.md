@@ -105,4 +105,4 @@ Results go to `build/`, which is not part of the repository.
 | `flow/` | constraints and flow scripts of both levels |
 | `scripts/`, `tests/` | the project's own checks and their cases |
 | `signoff/` | sign-off configurations, locked limits and open items |
-| `runs/` | run log, run records, layout pictures |
+| `runs/` | run log, run records, layout pictures, and `signoff.csv`, the main figures as written by `signoff run signoff/fcu_slice.toml --record` |

@@ -5,8 +5,8 @@
 # The ECO starts from a routed database with its SDC and SPEF beside it,
 # and writes the flow variant 'eco' in the same work area. ORFS's final
 # report and GDS steps then run on that variant as on the base run.
-ECO_SOURCE  ?= $(SLICE_RUN)/6_final.odb
-ECO_CORES   ?= 8
+ECO_SOURCE  ?= $(SLICE_WORK)/results/asap7/fcu_slice/vt/6_final.odb
+ECO_CORES   ?= 6
 ECO_VARIANT  = eco
 ECO_RUN      = $(SLICE_WORK)/results/asap7/fcu_slice/$(ECO_VARIANT)
 ECO_REPORTS  = $(SLICE_WORK)/reports/asap7/fcu_slice/$(ECO_VARIANT)
@@ -17,18 +17,24 @@ ECO_REPORTS  = $(SLICE_WORK)/reports/asap7/fcu_slice/$(ECO_VARIANT)
 # Unchanged nets keep their extracted parasitics, so the margins only cover
 # the estimate of the nets that the ECO routes again. Hold keeps 8 ps,
 # more than the 4 to 6 ps by which flat timing of the top reads hold
-# inside a slice worse than the slice alone.
+# inside a slice worse than the slice alone; flat timing of run S3 read
+# hold 11.4 ps worse inside each slice than the slice alone, so hold keeps 12.
+# A pin swap changes which net a pin takes without changing the cell, so
+# the routing ECO would not see it: pin swaps are off (run S6 made none).
 ECO_SETTINGS = FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) \
-  SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=8 SLEW_MARGIN=10 CAP_MARGIN=10
+  SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=12 SLEW_MARGIN=10 CAP_MARGIN=10 \
+  SKIP_PIN_SWAP=1
 SLICE_ECO_ORFS = $(SLICE_BACK_ORFS) $(ECO_SETTINGS)
 
-ECO_INPUTS = $(SLICE_DIR)/eco.tcl $(SLICE_DIR)/figures.tcl $(SLICE_DIR)/fcu_slice.sdc flow/eco.mk
+ECO_INPUTS = $(SLICE_DIR)/eco.tcl $(SLICE_DIR)/figures.tcl $(SLICE_DIR)/fcu_slice.sdc \
+  flow/common/eco_route.tcl flow/eco.mk
 
 # --------------------------------------------------------------------------
 # Targets
 # --------------------------------------------------------------------------
 # The base run is brought up to date first only when the ECO starts from it.
-ECO_BASE = $(if $(filter $(SLICE_RUN)/6_final.odb,$(abspath $(ECO_SOURCE))),slice-final)
+ECO_BASE = $(if $(filter $(SLICE_RUN)/6_final.odb,$(abspath $(ECO_SOURCE))),slice-final) \
+  $(if $(filter $(SLICE_WORK)/results/asap7/fcu_slice/vt/6_final.odb,$(abspath $(ECO_SOURCE))),slice-eco-vt)
 
 .PHONY: slice-eco
 slice-eco: $(ECO_BASE)

@@ -22,7 +22,8 @@ TOP_LOG      = $(TOP_WORK)/logs/asap7/fcu_top/$(TOP_VARIANT)
 TOP_CTS_INPUTS = $(TOP_DIR)/config_backend.mk $(TOP_DIR)/fcu_top.sdc \
   $(TOP_DIR)/cts_pre.tcl $(TOP_DIR)/slice_ports.tcl $(TOP_DIR)/cts_post.tcl \
   $(TOP_DIR)/figures.tcl
-TOP_ROUTE_INPUTS = $(TOP_DIR)/route_pre.tcl $(TOP_DIR)/route_figures.tcl
+TOP_ROUTE_INPUTS = $(TOP_DIR)/route_pre.tcl $(TOP_DIR)/route_figures.tcl \
+  $(TOP_DIR)/route_post.tcl flow/common/eco_route.tcl
 TOP_FINAL_INPUTS = $(TOP_DIR)/final_pre.tcl $(TOP_DIR)/final_figures.tcl
 TOP_GDS_INPUTS   = $(SLICE_GDS)
 
@@ -63,3 +64,36 @@ top-route-record:
 	klayout -zz -r $(TOP_DIR)/route_png.py -rd design=$(TOP_RUN)/6_final.def \
 	  -rd lefs="$(call top_back_setting,TECH_LEF) $(call top_back_setting,SC_LEF) $(call top_back_setting,ADDITIONAL_LEFS)" \
 	  -rd png=runs/fcu_top_route.png
+
+# --------------------------------------------------------------------------
+# Timing ECO on the routed top: variant 'eco'
+# --------------------------------------------------------------------------
+# flow/fcu_top/eco.tcl repairs in two sessions of one corner each, since
+# with both loaded cfg_clk's latency mixes the corners, and routes only the
+# nets that it changed. ORFS's final report and GDS then run on the variant.
+TOP_ECO_RUN  = $(TOP_WORK)/results/asap7/fcu_top/eco
+TOP_ECO_ORFS = $(TOP_BACK_ORFS) FLOW_VARIANT=eco HOLD_SLACK_MARGIN=10 SETUP_SLACK_MARGIN=10
+TOP_ECO_INPUTS = $(TOP_DIR)/eco.tcl flow/common/eco_route.tcl $(TOP_DIR)/fcu_top.sdc
+
+.PHONY: top-eco
+top-eco: top-final
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(TOP_ECO_RUN)/6_final.gds
+
+$(TOP_ECO_RUN)/6_0_source.odb: $(TOP_RUN)/6_final.odb
+	mkdir -p $(TOP_ECO_RUN)
+	cp $(TOP_RUN)/6_final.sdc $(TOP_ECO_RUN)/6_0_source.sdc
+	cp $(TOP_RUN)/6_final.spef $(TOP_ECO_RUN)/6_0_source.spef
+	cp $(TOP_RUN)/1_2_yosys.v $(TOP_ECO_RUN)/1_2_yosys.v
+	cp $(TOP_RUN)/6_final.odb $@
+
+$(TOP_ECO_RUN)/6_0_eco_slow.odb: $(TOP_ECO_RUN)/6_0_source.odb $(TOP_ECO_INPUTS)
+	$(TOP_ECO_ORFS) run CORNERS=slow ECO_STEP=slow \
+	  RUN_SCRIPT=$(abspath $(TOP_DIR)/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco_slow
+
+$(TOP_ECO_RUN)/6_1_fill.odb: $(TOP_ECO_RUN)/6_0_eco_slow.odb
+	$(TOP_ECO_ORFS) run CORNERS=fast ECO_STEP=fast \
+	  RUN_SCRIPT=$(abspath $(TOP_DIR)/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco_fast
+
+$(TOP_ECO_RUN)/6_final.gds: $(TOP_ECO_RUN)/6_1_fill.odb
+	$(TOP_ECO_ORFS) do-6_report do-gds
+	cp $(TOP_ECO_RUN)/6_1_fill.sdc $(TOP_ECO_RUN)/6_final.sdc

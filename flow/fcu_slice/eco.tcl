@@ -4,6 +4,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] figures.tcl]
+source [file join [file dirname [info script]] .. common eco_route.tcl]
 
 if {"typ" ni $::env(CORNERS)} {
   utl::error FLW 701 "the ECO needs the typ corner for clock slew, got $::env(CORNERS)"
@@ -16,7 +17,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 # would leave the estimate of their nets stale.
 remove_fillers
 source $::env(FASTROUTE_TCL)
-global_route -start_incremental
 
 # --------------------------------------------------------------------------
 # Parasitics
@@ -50,10 +50,12 @@ foreach net [$block getNets] {
 # Clock pin slew
 # --------------------------------------------------------------------------
 # Sign-off holds every register clock pin to 60 ps at the typical corner.
-# Registers in the channels between banks sit up to 40 um from their leaf
-# buffer, which the tree stage keeps outside the SRAM cluster. A buffer is
-# added in front of the slow pins, at their centre but pushed out of the
-# cluster, so that no clock buffer draws current between the banks.
+# The gated branches of the arbiters reach registers below the banks, above
+# them and in the channel between banks 2 and 3 from one buffer on the
+# banks' west side (up to 53 um of wire). The slow pins of a net are split
+# into those groups, and each group of two or more gets a buffer at its
+# centre; the placer moves a buffer that would sit on a bank to the
+# nearest free site.
 set clock_slew_target 50.0
 set clock_buffer      BUFx8_ASAP7_75t_L
 
@@ -68,20 +70,20 @@ proc typical_slew {pin} {
   return $worst
 }
 
-set cluster_xl [[$block getDieArea] xMax]
 set cluster_yl [[$block getDieArea] yMax]
-set cluster_xh 0
 set cluster_yh 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    set cluster_xl [expr {min($cluster_xl, [$box xMin])}]
     set cluster_yl [expr {min($cluster_yl, [$box yMin])}]
-    set cluster_xh [expr {max($cluster_xh, [$box xMax])}]
     set cluster_yh [expr {max($cluster_yh, [$box yMax])}]
   }
 }
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+proc pin_xy {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 
 set slow_pins [dict create]
 foreach pin [sta::all_registers -clock_pins] {
@@ -89,41 +91,40 @@ foreach pin [sta::all_registers -clock_pins] {
   if {[[[$iterm getInst] getMaster] isBlock]} {
     continue
   }
-  if {[typical_slew $pin] > $clock_slew_target} {
-    dict lappend slow_pins [[$iterm getNet] getName] $pin
+  set slew [typical_slew $pin]
+  if {$slew > $clock_slew_target} {
+    lassign [pin_xy $pin] x y
+    if {$y < $cluster_yl} {
+      set side south
+    } elseif {$y > $cluster_yh} {
+      set side north
+    } else {
+      set side channel
+    }
+    dict lappend slow_pins "[[$iterm getNet] getName] $side" $pin
+    utl::info FLW 707 [format "%s %.1f ps at TT" [get_full_name $pin] $slew]
   }
 }
 
 set index 0
-dict for {net_name pins} $slow_pins {
+dict for {key pins} $slow_pins {
+  lassign $key net_name side
+  if {[llength $pins] < 2} {
+    continue
+  }
   set sum_x 0
   set sum_y 0
   foreach pin $pins {
-    set box [[sta::sta_to_db_pin $pin] getBBox]
-    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [pin_xy $pin] x y
+    incr sum_x $x
+    incr sum_y $y
   }
-  set x [expr {$sum_x / [llength $pins]}]
-  set y [expr {$sum_y / [llength $pins]}]
-
-  if {$x > $cluster_xl && $x < $cluster_xh && $y > $cluster_yl && $y < $cluster_yh} {
-    set to_south [expr {$y - $cluster_yl}]
-    set to_north [expr {$cluster_yh - $y}]
-    set to_west  [expr {$x - $cluster_xl}]
-    if {$to_south <= $to_north && $to_south <= $to_west} {
-      set y [expr {$cluster_yl - $row_height}]
-    } elseif {$to_north <= $to_west} {
-      set y [expr {$cluster_yh + $row_height}]
-    } else {
-      set x [expr {$cluster_xl - 2 * $row_height}]
-    }
-  }
-
-  insert_buffer -buffer_cell $clock_buffer -load_pins $pins \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+  set x [expr {double($sum_x) / [llength $pins] / $dbu}]
+  set y [expr {double($sum_y) / [llength $pins] / $dbu}]
+  insert_buffer -buffer_cell $clock_buffer -load_pins $pins -location [list $x $y] \
     -buffer_name eco_clkbuf_$index -net_name eco_clknet_$index
-  utl::info FLW 702 [format "%s: %d clock pins behind eco_clkbuf_%d at (%.1f, %.1f)" \
-    $net_name [llength $pins] $index [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  utl::info FLW 702 [format "%s (%s): %d clock pins behind eco_clkbuf_%d at (%.1f, %.1f)" \
+    $net_name $side [llength $pins] $index $x $y]
   incr index
 }
 
@@ -145,12 +146,18 @@ report_slice_figures eco_repair
 # Legalization of new and resized cells
 # --------------------------------------------------------------------------
 # Every other cell is locked, so that the routing around it stays valid.
+# A swap between threshold flavours keeps the footprint and the pins, so
+# such a cell keeps its place and its nets their wires.
+proc flavourless {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return $base
+}
 set changed {}
 set locked  {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $old_masters $name] ||
-      [dict get $old_masters $name] ne [[$inst getMaster] getName]} {
+      [flavourless [dict get $old_masters $name]] ne [flavourless [[$inst getMaster] getName]]} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -186,47 +193,15 @@ foreach net [$block getNets] {
     dict set changed_nets $name $net
   }
 }
-dict for {name net} $changed_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 704 "[dict size $changed_nets] nets to route again"
-
-global_route -end_incremental \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+utl::info FLW 704 "[dict size $changed_nets] nets changed by the repair"
 
 # --------------------------------------------------------------------------
-# Detailed routing
+# Routing of the changed nets only
 # --------------------------------------------------------------------------
-# The router can stop with DRT-1231 on a pin of an untouched net that the
-# new cells' wires now block. Those nets lose their wires too, and the
-# router runs again.
 set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
   -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1]
-set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route {*}$route_args} message]} {
-    break
-  }
-  if {$attempt == 3 || ![string match *DRT-1231* $message]} {
-    error $message
-  }
-  flush stdout
-  set input [open $log_file]
-  set text [read $input]
-  close $input
-  foreach {match pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-    set term_name [string range $pin_name [expr {[string last / $pin_name] + 1}] end]
-    set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      utl::info FLW 705 "[$net getName] routed again for $pin_name"
-    }
-  }
-}
+set routed [eco_route_changed $changed_nets $changed $route_args]
+utl::info FLW 705 "$routed nets routed again"
 
 if {![design_is_routed]} {
   utl::error FLW 706 "nets left unrouted after the ECO"

@@ -1,0 +1,276 @@
+# ==========================================================================
+# eco_route.tcl : route only the nets that an ECO changed
+# ==========================================================================
+# A plain detailed_route on a routed database sweeps the whole block again
+# (on the slice, each pass took about 50 minutes). Here every net that the
+# ECO left alone is held: its wire is copied into special wiring of the
+# same net, the net is marked special and its cell pins are disconnected,
+# so that global and detailed routing see it as fixed metal and route only
+# the changed nets. Afterwards the pins are connected again, the copy is
+# removed and the held nets keep their own wires untouched.
+#
+# eco_route_changed changed new_insts route_args
+#   changed    dict of net name -> dbNet that must be routed again
+#   new_insts  instances that are new, resized or moved; a held net whose
+#              M1 or M2 wiring or via crosses one of them is routed again
+#   route_args arguments for detailed_route
+# Returns the number of nets routed.
+
+proc eco_route_box_key {x y} {
+  return "[expr {$x / 5000}],[expr {$y / 5000}]"
+}
+
+proc eco_route_changed {changed new_insts route_args} {
+  set boxes {}
+  foreach inst $new_insts {
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  lassign [eco_route_hold $changed $boxes {M1 M2 V1 V2}] held changed
+  global_route -verbose
+  set held [eco_route_release_near $held $changed 1000]
+  detailed_route {*}$route_args
+  eco_route_release $held $changed
+  return [dict size $changed]
+}
+
+# Holds every net that is not in changed and has no shape on the given
+# layers ("all" for every layer) inside one of boxes (in database units).
+# Returns the held nets and the changed nets with those that crossed a box.
+proc eco_route_hold {changed boxes layers} {
+  set block [ord::get_db_block]
+  set tech  [[ord::get_db] getTech]
+
+  # Boxes bucketed in 5 um tiles, grown by 0.1 um for spacing.
+  set tiles [dict create]
+  foreach box $boxes {
+    lassign $box bxl byl bxh byh
+    set xl [expr {$bxl - 100}]
+    set yl [expr {$byl - 100}]
+    set xh [expr {$bxh + 100}]
+    set yh [expr {$byh + 100}]
+    for {set tx [expr {$xl / 5000}]} {$tx <= $xh / 5000} {incr tx} {
+      for {set ty [expr {$yl / 5000}]} {$ty <= $yh / 5000} {incr ty} {
+        dict lappend tiles "$tx,$ty" [list $xl $yl $xh $yh]
+      }
+    }
+  }
+  set low_layers [dict create]
+  if {$layers eq "all"} {
+    foreach layer [$tech getLayers] {
+      dict set low_layers $layer 1
+    }
+  } else {
+    foreach name $layers {
+      set layer [$tech findLayer $name]
+      if {$layer ne "NULL"} {
+        dict set low_layers $layer 1
+      }
+    }
+  }
+
+  # Held nets and their copies
+  set itr   [odb::dbWirePathItr]
+  set path  [odb::dbWirePath]
+  set pshape [odb::dbWirePathShape]
+  set held {}
+  set crossed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[dict exists $changed $name]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        utl::error FLW 901 "net $name has no wire and is not among the changed nets"
+      }
+      continue
+    }
+    # Shapes of the wire, and whether one crosses a new cell
+    set rects {}
+    set vias  {}
+    set hit 0
+    $itr begin $wire
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $pshape]} {
+        set shape [$pshape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lappend vias [list $via {*}[$shape getViaXY]]
+          set bottom [$via getBottomLayer]
+          set check [dict exists $low_layers $bottom]
+        } else {
+          lappend rects [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          set check [dict exists $low_layers [$shape getTechLayer]]
+        }
+        if {$check && !$hit && [dict size $tiles]} {
+          set sxl [$shape xMin]
+          set syl [$shape yMin]
+          set sxh [$shape xMax]
+          set syh [$shape yMax]
+          for {set tx [expr {$sxl / 5000}]} {$tx <= $sxh / 5000 && !$hit} {incr tx} {
+            for {set ty [expr {$syl / 5000}]} {$ty <= $syh / 5000 && !$hit} {incr ty} {
+              if {![dict exists $tiles "$tx,$ty"]} {
+                continue
+              }
+              foreach b [dict get $tiles "$tx,$ty"] {
+                lassign $b bxl byl bxh byh
+                if {$sxl < $bxh && $sxh > $bxl && $syl < $byh && $syh > $byl} {
+                  set hit 1
+                  break
+                }
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$hit} {
+      odb::dbWire_destroy $wire
+      dict set changed $name $net
+      incr crossed
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach r $rects {
+      odb::dbSBox_create $swire {*}$r NONE
+    }
+    foreach v $vias {
+      odb::dbSBox_create $swire {*}$v NONE
+    }
+    # The router reads every net's guides, and a special net's stop it
+    # (DRT-0218), so a held net's guides go too.
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    # A cell pin on a special signal net stops the router's write-back of
+    # access points (a crash in dbITerm::setAccessPoint), so the held
+    # net's cell pins are disconnected until the routing is done.
+    # The router's write-back destroys the wire of a special net too, so
+    # the wire is detached from its net until then.
+    $net setSpecial
+    set iterms [$net getITerms]
+    foreach iterm $iterms {
+      $iterm disconnectDbNet
+    }
+    $wire detach
+    lassign [lrange [lindex $vias 0] 1 2] xl yl
+    set xh $xl
+    set yh $yl
+    if {[llength $rects]} {
+      lassign [lrange [lindex $rects 0] 1 4] xl yl xh yh
+    }
+    foreach v $vias {
+      lassign $v via vx vy
+      set xl [expr {min($xl, $vx)}]
+      set yl [expr {min($yl, $vy)}]
+      set xh [expr {max($xh, $vx)}]
+      set yh [expr {max($yh, $vy)}]
+    }
+    foreach r $rects {
+      lassign $r layer rxl ryl rxh ryh
+      set xl [expr {min($xl, $rxl)}]
+      set yl [expr {min($yl, $ryl)}]
+      set xh [expr {max($xh, $rxh)}]
+      set yh [expr {max($yh, $ryh)}]
+    }
+    lappend held [list $net $iterms $wire [list $xl $yl $xh $yh]]
+  }
+  utl::info FLW 902 "[llength $held] nets held as fixed wiring, [dict size $changed] to route ($crossed of them cross a box)"
+
+  # Wires and guides of the changed nets go
+  dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+  }
+
+  return [list $held $changed]
+}
+
+# The detailed router holds only its spacing rules, not corner spacing or
+# end-of-line keep-outs, against special wiring: run S6 of the slice, routed
+# against special wiring alone, broke corner spacing on M2 to M4 at 138
+# places, each between a rerouted and a held net. So after global routing,
+# every held net whose wiring lies within margin (database units) of a
+# changed net's guides becomes a regular net again, with its wire and no
+# guides: the detailed router then keeps it as it is and checks every rule
+# against it. Returns the nets still held.
+proc eco_route_release_near {held changed margin} {
+  set tiles [dict create]
+  dict for {name net} $changed {
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set xl [expr {[$box xMin] - $margin}]
+      set yl [expr {[$box yMin] - $margin}]
+      set xh [expr {[$box xMax] + $margin}]
+      set yh [expr {[$box yMax] + $margin}]
+      for {set tx [expr {$xl / 5000}]} {$tx <= $xh / 5000} {incr tx} {
+        for {set ty [expr {$yl / 5000}]} {$ty <= $yh / 5000} {incr ty} {
+          dict lappend tiles "$tx,$ty" [list $xl $yl $xh $yh]
+        }
+      }
+    }
+  }
+  set still {}
+  set near 0
+  foreach entry $held {
+    lassign $entry net iterms wire bbox
+    lassign $bbox sxl syl sxh syh
+    set hit 0
+    for {set tx [expr {$sxl / 5000}]} {$tx <= $sxh / 5000 && !$hit} {incr tx} {
+      for {set ty [expr {$syl / 5000}]} {$ty <= $syh / 5000 && !$hit} {incr ty} {
+        if {![dict exists $tiles "$tx,$ty"]} {
+          continue
+        }
+        foreach b [dict get $tiles "$tx,$ty"] {
+          lassign $b bxl byl bxh byh
+          if {$sxl < $bxh && $sxh > $bxl && $syl < $byh && $syh > $byl} {
+            set hit 1
+            break
+          }
+        }
+      }
+    }
+    if {$hit} {
+      eco_route_release [list $entry] {}
+      incr near
+    } else {
+      lappend still $entry
+    }
+  }
+  utl::info FLW 905 "$near held nets lie near the changed nets' guides and are regular again, [llength $still] stay special"
+  return $still
+}
+
+# Held nets back to their own wires
+proc eco_route_release {held changed} {
+  foreach entry $held {
+    lassign $entry net iterms wire bbox
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    $net destroySWires
+    $net clearSpecial
+    $wire attach $net
+    if {[$net getWire] eq "NULL"} {
+      utl::error FLW 903 "held net [$net getName] lost its wire"
+    }
+  }
+  dict for {name net} $changed {
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      utl::error FLW 904 "changed net $name was not routed"
+    }
+  }
+}

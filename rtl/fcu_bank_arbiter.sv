@@ -199,7 +199,18 @@ module fcu_bank_arbiter (
   // Checks
   // --------------------------------------------------------------------------
 
-  no_access_to_held_word: assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks start after the first reset. In a simulation that powers up
+  // at random values, the synchronized reset can read deasserted before the
+  // reset arrives, and the state behind it is not yet valid.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  no_access_to_held_word: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !(write_grant || walk_grant) || !(held && ((write_grant ? write_word : walk_word) == hold_word)));
 
 endmodule

@@ -451,13 +451,24 @@ module fcu_l2_write #(
   // Checks
   // --------------------------------------------------------------------------
 
-  buffer_never_overflows: assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks start after the first reset. In a simulation that powers up
+  // at random values, the synchronized reset can read deasserted before the
+  // reset arrives, and the state behind it is not yet valid.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  buffer_never_overflows: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !stage_valid || (|arrive));
 
-  queue_packed: assert property (@(posedge clk) disable iff (!rst_n)
+  queue_packed: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     (queue_valid & (queue_valid + 1'b1)) == '0);
 
-  done_set_on_clear_bit: assert property (@(posedge clk) disable iff (!rst_n)
+  done_set_on_clear_bit: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !done_set || (active_valid[plan_bank] && !done[plan_bank][plan_tile[13:6]]));
 
 endmodule

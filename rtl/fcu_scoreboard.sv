@@ -169,14 +169,25 @@ module fcu_scoreboard #(
   // Checks
   // --------------------------------------------------------------------------
 
-  allocate_free_entry: assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks start after the first reset. In a simulation that powers up
+  // at random values, the synchronized reset can read deasserted before the
+  // reset arrives, and the state behind it is not yet valid.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  allocate_free_entry: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !range_valid || !entry_valid[tail]);
 
-  subrange_not_empty: assert property (@(posedge clk) disable iff (!rst_n)
+  subrange_not_empty: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !range_valid || (range_first <= range_last));
 
   for (genvar b = 0; b < 4; b++) begin : g_finish_check
-    finish_one_valid_entry: assert property (@(posedge clk) disable iff (!rst_n)
+    finish_one_valid_entry: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       ((finish[b] & (finish[b] - 1'b1)) == '0) && ((finish[b] & ~entry_valid) == '0));
   end
 

@@ -301,16 +301,27 @@ module fcu_walker #(
     // Checks
     // ------------------------------------------------------------------------
 
-    active_one_valid_entry: assert property (@(posedge clk) disable iff (!rst_n)
+    // The checks start after the first reset. In a simulation that powers up
+    // at random values, the synchronized reset can read deasserted before the
+    // reset arrives, and the state behind it is not yet valid.
+    logic checks_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        checks_armed <= 1'b1;
+      end
+    end
+
+    active_one_valid_entry: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       !active_q || (((entry_q & (entry_q - 1'b1)) == '0) && ((entry_q & entry_valid) != '0)));
 
-    grant_only_on_request: assert property (@(posedge clk) disable iff (!rst_n)
+    grant_only_on_request: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       !walk_grant[b] || (walk_request[b] && !blocked));
 
-    done_set_on_clear_bit: assert property (@(posedge clk) disable iff (!rst_n)
+    done_set_on_clear_bit: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       !(active_q && set_here) || !done_q[done_chunk[9:2]]);
 
-    done_here_matches: assert property (@(posedge clk) disable iff (!rst_n)
+    done_here_matches: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       !active_q || (done_here == done_q[pointer_q]));
   end
 

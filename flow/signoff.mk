@@ -3,14 +3,14 @@
 # ==========================================================================
 
 # The final slice is the routed base run after its threshold-swap ECO
-# (make slice-eco-vt) and its ECO with new cells (make slice-eco). Its
-# views are copied to one folder, which the top's flow, the top's sign-off
-# and the project's scripts read. The final top is the routed variant
-# 'route' after its timing ECO (make top-eco), in the variant 'eco'.
-SLICE_FINAL_RUN   = $(ECO_RUN)
+# (make slice-eco-vt). Its views are copied to one folder, which the top's
+# flow, the top's sign-off and the project's scripts read. The ECOs with
+# new cells and routing (make slice-eco, make top-eco) are not in this
+# chain: their routing breaks corner spacing (eco_route.tcl).
+SLICE_FINAL_RUN   = $(VT_RUN)
 SLICE_VIEWS_FINAL = $(abspath build/slice_views)
 TOP_FINAL_VARIANT = route
-TOP_FINAL_RUN     = $(TOP_ECO_RUN)
+TOP_FINAL_RUN     = $(TOP_WORK)/results/asap7/fcu_top/$(TOP_FINAL_VARIANT)
 SIGNOFF_LOG       = build/signoff_make
 
 SLICE_PUBLISHED = fcu_slice.lef fcu_slice_slow.lib fcu_slice_typ.lib fcu_slice_fast.lib \
@@ -22,7 +22,7 @@ TOP_FINAL = TOP_VARIANT=$(TOP_FINAL_VARIANT) SLICE_VIEWS=$(SLICE_VIEWS_FINAL)
 # Slice views for the top
 # --------------------------------------------------------------------------
 .PHONY: slice-publish
-slice-publish: slice-eco
+slice-publish: slice-eco-vt
 	@mkdir -p $(SLICE_VIEWS_FINAL)
 	cp $(addprefix $(SLICE_FINAL_RUN)/,$(SLICE_PUBLISHED)) $(SLICE_VIEWS_FINAL)/
 	cp $(SLICE_RUN)/1_2_yosys.v $(SLICE_RUN)/2_floorplan.odb $(SLICE_VIEWS_FINAL)/
@@ -41,7 +41,7 @@ signoff_step = { $(2); } > $(SIGNOFF_LOG)/$(1).log 2>&1; \
 signoff: sram-views
 	@rm -rf $(SIGNOFF_LOG) && mkdir -p $(SIGNOFF_LOG)
 	$(MAKE) --no-print-directory slice-publish
-	$(MAKE) --no-print-directory $(TOP_FINAL) top-eco
+	$(MAKE) --no-print-directory $(TOP_FINAL) top-final
 	@$(call signoff_step,fcu_slice,signoff run signoff/fcu_slice.toml -j $(SIGNOFF_JOBS))
 	@$(call signoff_step,fcu_top,signoff run signoff/fcu_top.toml -j $(SIGNOFF_JOBS))
 	@$(call signoff_step,flat_timing,$(MAKE) --no-print-directory flat-timing)

@@ -22,8 +22,7 @@ TOP_LOG      = $(TOP_WORK)/logs/asap7/fcu_top/$(TOP_VARIANT)
 TOP_CTS_INPUTS = $(TOP_DIR)/config_backend.mk $(TOP_DIR)/fcu_top.sdc \
   $(TOP_DIR)/cts_pre.tcl $(TOP_DIR)/slice_ports.tcl $(TOP_DIR)/cts_post.tcl \
   $(TOP_DIR)/figures.tcl
-TOP_ROUTE_INPUTS = $(TOP_DIR)/route_pre.tcl $(TOP_DIR)/route_figures.tcl \
-  $(TOP_DIR)/route_post.tcl flow/common/eco_route.tcl
+TOP_ROUTE_INPUTS = $(TOP_DIR)/route_pre.tcl $(TOP_DIR)/route_figures.tcl
 TOP_FINAL_INPUTS = $(TOP_DIR)/final_pre.tcl $(TOP_DIR)/final_figures.tcl
 TOP_GDS_INPUTS   = $(SLICE_GDS)
 
@@ -97,3 +96,34 @@ $(TOP_ECO_RUN)/6_1_fill.odb: $(TOP_ECO_RUN)/6_0_eco_slow.odb
 $(TOP_ECO_RUN)/6_final.gds: $(TOP_ECO_RUN)/6_1_fill.odb
 	$(TOP_ECO_ORFS) do-6_report do-gds
 	cp $(TOP_ECO_RUN)/6_1_fill.sdc $(TOP_ECO_RUN)/6_final.sdc
+
+# --------------------------------------------------------------------------
+# Threshold-swap ECO on the routed top: variant 'vt'
+# --------------------------------------------------------------------------
+# flow/fcu_top/eco_vt.tcl swaps flavours in two sessions of one corner
+# each. A swap keeps footprint and pins, so no routing changes.
+TOP_VT_RUN  = $(TOP_WORK)/results/asap7/fcu_top/vt
+TOP_VT_ORFS = $(TOP_BACK_ORFS) FLOW_VARIANT=vt
+
+.PHONY: top-eco-vt
+top-eco-vt: top-final
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(TOP_VT_RUN)/6_final.gds
+
+$(TOP_VT_RUN)/6_0_source.odb: $(TOP_RUN)/6_final.odb
+	mkdir -p $(TOP_VT_RUN)
+	cp $(TOP_RUN)/6_final.sdc $(TOP_VT_RUN)/6_0_source.sdc
+	cp $(TOP_RUN)/6_final.spef $(TOP_VT_RUN)/6_0_source.spef
+	cp $(TOP_RUN)/1_2_yosys.v $(TOP_VT_RUN)/1_2_yosys.v
+	cp $(TOP_RUN)/6_final.odb $@
+
+$(TOP_VT_RUN)/6_0_vt_slow.odb: $(TOP_VT_RUN)/6_0_source.odb $(TOP_DIR)/eco_vt.tcl $(TOP_DIR)/fcu_top.sdc
+	$(TOP_VT_ORFS) run CORNERS=slow ECO_STEP=slow \
+	  RUN_SCRIPT=$(abspath $(TOP_DIR)/eco_vt.tcl) RUN_LOG_NAME_STEM=6_0_vt_slow
+
+$(TOP_VT_RUN)/6_1_fill.odb: $(TOP_VT_RUN)/6_0_vt_slow.odb
+	$(TOP_VT_ORFS) run CORNERS=fast ECO_STEP=fast \
+	  RUN_SCRIPT=$(abspath $(TOP_DIR)/eco_vt.tcl) RUN_LOG_NAME_STEM=6_0_vt_fast
+
+$(TOP_VT_RUN)/6_final.gds: $(TOP_VT_RUN)/6_1_fill.odb
+	$(TOP_VT_ORFS) do-6_report do-gds
+	cp $(TOP_VT_RUN)/6_1_fill.sdc $(TOP_VT_RUN)/6_final.sdc

@@ -280,3 +280,24 @@ in place of BUFx24, trunk buffers moved out of the cluster and spread).
 Every remaining hot spot sits on a clock buffer, and all are within the
 limit. The top's tree still uses BUFx24.
 
+
+8 Run on the routed top of run T4
+=================================
+
+The flat grid was solved again with ``make flat-ir flat-ir-record``
+(IR_SLICE=build/slice_views, the slice of run S5 with its activity of
+section 6; IR_TOP_ODB and IR_TOP_SPEF the routed top of run T4, variant
+route, with its own extraction). The top's activity comes from sign-off's
+power check on the routed top.
+
+.. code-block:: text
+
+   load: slice 19.999 mW (14.000 mW in 4 SRAMs), top cells 1.896 mW, 8 slice copies, total 161.885 mW, scaled by 1.25
+   VDD  worst drop        10.15 mV   1.61 %  at (522.85, 196.43) um M4 in u_slice_3 (slice (125.41, 81.41))
+   VSS  worst drop        10.67 mV   1.69 %  at (496.69, 39.42) um M1 in u_slice_7 (slice (99.25, 54.00))
+   FLAT IR PASS: worst of VDD, VSS against 3 % at 1.25 times the load (44 s)
+
+The drop is that of section 6 to the hundredth of a percent: the routed
+top draws 1.896 mW against 2.078 mW placed, and the worst points lie in
+the slices. runs/fcu_ir_map.png is now this run's map. What section 7
+lists as estimated still holds, but for the top being placed.

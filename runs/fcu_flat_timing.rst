@@ -242,3 +242,46 @@ were timed, and recovery, removal and clock-gating checks were enabled,
 but pulse width, slew, capacitance and clock skew were not reported. The
 run is to be repeated on ``build/orfs/results/asap7/fcu_top/route`` and
 ``build/slice_views`` once they exist (``make flat-timing``).
+
+8 Run on the routed top of run T4 and the slice of run S5
+=========================================================
+
+``make flat-timing FLAT_TOP_DIR=build/orfs/results/asap7/fcu_top/vt
+FLAT_SLICE_DIR=build/slice_views FLAT_JOBS=3`` timed the routed top after
+its threshold-swap ECO (variant vt, its own extraction) with the final
+netlist and extraction of the slice of run S5 in all eight copies, in six
+sessions of about 5 minutes. The top's own report was being rewritten
+when the run ended, so its column is empty; its own figures are those of
+fcu_top_route.rst, section 6. Slack in ps:
+
+.. code-block:: text
+
+   mode   corner  setup WNS  setup TNS  hold WNS  hold TNS
+   func   SS          -77.6     -424.8    -103.4   -4037.1
+   func   TT           69.1        0.0     -81.4   -3494.1
+   func   FF          114.8        0.0     -68.6   -6119.0
+   shift  SS         4424.8        0.0    -103.4   -4037.1
+
+   mode   corner check     slice      top  boundary  violations s/t/b
+   func   SS     setup       7.6     -5.7     -77.6            0/1/12
+   func   SS     hold       16.6   -103.4     -27.8           0/39/95
+   func   FF     hold        1.6    -68.6     -40.1          0/41/510
+
+   slice own against flat, hold at FF: +1.4 alone, +1.6 flat
+
+Inside the slices flat timing now agrees with the slice's own sign-off
+(hold at FF +1.6 ps flat against +1.4 ps alone; run S3's views had given
+11.4 ps less), since the views are written one corner a session from an
+SDC without a driving cell. The top's own paths repeat its sign-off: hold
+into the cfg_clk scan inputs. Across the slice boundary flat timing finds
+misses that the views hide:
+
+- setup at SS, -77.6 ps on 12 endpoints, from the cfg_clk registers
+  cfg_window and cfg_unit to the slices' window and unit registers;
+- hold at SS, TT and FF, up to -40.1 ps at FF on 510 endpoints, from the
+  L2 lookup address ports into the slices' input registers and from the
+  slices' BIST failure flags to the AXI read data register.
+
+These are open (signoff/pending, flat_timing). The slice clock latency
+that the top's tree was balanced to (287 ps, from run S3, against 277 ps
+for run S5's port registers) accounts for part of the boundary figures.

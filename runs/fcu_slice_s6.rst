@@ -11,10 +11,11 @@ fcu_slice run S6: clock buffers and hold margin
 
 Run S6 is the routed slice of run S5 (variant ``vt``) after an ECO with
 new cells and routing (``make slice-eco``, flow/fcu_slice/eco.tcl), in the
-flow variant ``eco``. It mends the one sign-off miss of run S5, the
-clock-pin slew of the gated arbiter branches of banks 2 and 3, and gives
+flow variant ``eco``. It was to mend the one sign-off miss of run S5, the
+clock-pin slew of the gated arbiter branches of banks 2 and 3, and to give
 the slice hold margin for the top, where flat timing reads hold inside a
-slice worse than the slice alone. The SRAM has a typical view only, so
+slice worse than the slice alone. It mended the slew, but its routing
+broke corner spacing (section 5), so it is not the final slice (section 6). The SRAM has a typical view only, so
 every figure on an SRAM path, and the power and drop, are estimates.
 
 ===============================  ========  =========  =========  ========  ======  ===========
@@ -99,13 +100,13 @@ Two tool faults were met on the way, each in a full run of the ECO:
 The LEF abstract written from run S6 is identical to that of runs S3 and
 S5, so the top's routing stands.
 
-5 First sign-off: corner spacing against held wiring
-====================================================
+5 Sign-off: corner spacing against held wiring
+=============================================
 
-The sign-off of this first routing (commit of this record) passed the
-clock check, whose pending row was removed, and slack, electrical, IR,
-LVS, equivalence, gatesim and the function checks, but failed routing and
-DRC:
+Signed off with the clock row taken off the pending list, run S6 passed
+clocks (10 of 10 items, worst clock-pin slew 59.9 ps at TT against 60),
+slack (setup +11.2 ps, hold +5.7 ps), electrical, IR, LVS, equivalence, gatesim,
+mutants, coverage and the rest, but failed routing and DRC:
 
 .. code-block:: text
 
@@ -116,9 +117,26 @@ DRC:
 For seven of the named pairs the wire lengths in runs S5 and S6 were
 compared: in each pair one net was routed again and the other was held.
 The detailed router keeps its spacing rules against special wiring, but
-not corner spacing or end-of-line keep-outs. eco_route.tcl now makes every
-held net that lies within 1 um of a changed net's guides a regular net
-again before detailed routing, with its wire and without guides, so that
-the router keeps it and checks every rule against it; only nets further
-away stay special. A trial with every held net regular was ten times
-slower in its first pass, as slow as a plain detailed route.
+not corner spacing or end-of-line keep-outs.
+
+A second routing made every held net within 1 um of a changed net's
+guides a regular net again before detailed routing, with its wire and
+without guides (16,311 of 26,349 nets), so that the router would check
+every rule against it. The router took those nets up as nets to route:
+its first pass took 23 minutes on 6 threads and left 3,145 violations
+(435 shorts each on M2 and M3), against 5 minutes and 1,905 with all held
+nets special, and the trial was stopped. A first pass with every held net
+regular was as slow.
+
+6 Outcome
+=========
+
+Run S6 is not the final slice. Its layout breaks corner spacing at 138
+places, where run S5 breaks only the clock-pin slew limit on 23 pins, so
+the views, the top and the project's checks stay on run S5, and the
+clock slew stays open (signoff/pending). ``make slice-eco`` is kept as it
+ran the first routing, with this weakness written in eco_route.tcl. Ways
+to close it that were not tried here: route the changed nets in a copy of
+the database and run the kit's deck on the result before it is taken, or
+mend the clock branches in the tree stage and route the slice again
+(about three hours).

@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. fcu_top_route.rst : top clock tree, routing and first sign-off
+.. fcu_top_route.rst : top clock tree, routing and sign-off
 .. ==========================================================================
 
 ===============================
@@ -190,25 +190,72 @@ levels        The slice's run S5 ends SIGNOFF FAIL on its clock-pin
 record        runs/signoff.csv has no fcu_top row.
 ============  =====================================================
 
-6 Not done
+6 Run T4: detailed routing, GDS and sign-off
+============================================
+
+Detailed routing of run T3's global route was started again on 8 threads
+(the slice views of run S5, whose LEF is that of run S3) and ended with no
+violation after 13 passes and 3 hours 5 minutes. From the fifth pass on,
+each pass took about 25 minutes, most of it on a few workers:
+
+.. code-block:: text
+
+   violations after each pass: 3,533  540  384  98  61  61  26  26  20  17  9  9  0
+
+Fill, extraction, the final report and the GDS with the slice of run S5
+merged in followed (``make top-final``'s stages on variant route). The
+flow's own final report, with both corners in one session, read setup
+-75.8 ps at SS and hold -1.6 ps at FF, with the minimum delay of section 3
+in place of the hold check into cfg_clk. The routed top is pictured in
+runs/fcu_top_route.png.
+
+A first sign-off of the routed database (``--only`` every check but drc,
+coverage, mutants and record, on 6 threads) passed routing, LVS, grid,
+placement, equivalence, rtl, corners, parasitics, sdc, constrained and
+exceptions, and failed:
+
+- structure: nine constant outputs, which the interface fixes at 0
+  (completion status bits 7 to 1, bit 0 of both AXI responses); they are
+  now listed under ``[[allow]]`` with that reason;
+- crossings: scan_in into the slices' scan inputs, asynchronous in the
+  functional mode since its setup has a false path there; now listed as
+  a static crossing in that mode, with the bench assertion scan_held_low;
+- electrical: two nets at 339 and 330 ps slew at SS, against 320;
+- clocks: one top register clock pin at 62.4 ps at TT, against 60;
+- gatesim: every run stopped at time 0 on a slice assertion, since the
+  top's gatesim runs each slice copy as RTL from random starts; the slice
+  assertions now arm after the first reset (commit aafea59);
+- slack: below;
+- power, ir, levels: the slice's report was being rewritten by its own
+  run at the time, and goals: no bench in that run.
+
+A threshold-swap ECO then ran on the routed top (``make top-eco-vt``,
+flow/fcu_top/eco_vt.tcl, variant vt), in one session with the slow corner
+and one with the fast, each with the flow's minimum delay removed, so
+that the hold check into cfg_clk is sign-off's. It swapped the drivers of
+the two slow nets and six gates on hold paths; the failing setup paths
+had no gate left to speed up.
+
+.. code-block:: text
+
+   FIGURES vt_slow_before  setup_wns   -43.8  setup_tns     -93.0  hold_wns -103.4  hold_tns -4415.4
+   FIGURES vt_slow_swapped setup_wns   -43.8  setup_tns     -93.0  hold_wns -103.4  hold_tns -3466.5
+   FIGURES vt_fast_before  setup_wns   100.9  setup_tns       0.0  hold_wns  -68.6  hold_tns -3044.0
+   FIGURES vt_fast_swapped setup_wns   100.9  setup_tns       0.0  hold_wns  -68.6  hold_tns -3015.1
+
+SIGNOFF_T4_RESULTS
+
+7 Not done
 ==========
 
-The first detailed routing stopped in its third pass, when the session
-that ran it ended. It was started again from the globally routed
-database on 10 threads, and its first pass again left 3,533 violations.
-Its end, fill, extraction, the GDS with the slice merged in, the picture
-of the routed top and the sign-off of the layout had not run when this
-record was written. Each pass of the router took 34 to 50 minutes for
-9,100 cells, with 1.09 million V1 shapes in its region query, and the
-cause is not yet known. The GDS merge was tried on the globally routed
-database: the slice GDS went in with no orphan cell, and its SRAM cells
-are empty, since the platform ships no SRAM layout.
-
-The scan inputs of
-cfg_clk registers need hold repair in a session with the fast corner
-alone, or a minimum delay for each register from its own latency. The
-tree stage of this run ran before the slice port nets were kept from
-repair, and its hold buffers on those nets were removed again before
-global routing. The slice's clock latency of 287 ps is set by hand in
-config_backend.mk and must follow new slice views. Flat timing of the top
-with the slices was not run.
+The hold misses into the scan inputs of cfg_clk registers (40 to 47
+endpoints, up to 103 ps at SS) need delay cells on those scan
+connections, and so routing on the routed top. The routing ECO of
+flow/common/eco_route.tcl routes only changed nets, but breaks corner
+spacing against held wiring (fcu_slice_s6.rst), so it was not run on the
+top (make top-eco is written for it). The setup miss from cmd_valid to
+the command gate's enable (6 endpoints, 44 ps) needs the gate's enable
+logic placed nearer the port or a budget change in the specification.
+The slice's clock latency of 287 ps is set by hand in config_backend.mk
+from run S3; run S5's port registers sit at 277 ps. The DRC deck, the
+function checks and the record were not run on the top's layout.

@@ -25,6 +25,9 @@ S3     fcu_slice  sign-off       -23.4 ps    -93 ps     +0.3 ps    0         0  
 S4     fcu_slice  global route   +25.2 ps    0          +15.0 ps   0         n/a    not read     this table
 S5     fcu_slice  sign-off       +6.1 ps     0          +1.0 ps    0         0      3,392 um2    fcu_slice_s5
 T3     fcu_top    global route   -162.5 ps   -695 ps    -14.1 ps   0         n/a    not read     fcu_top_route
+S6     fcu_slice  sign-off       +11.2 ps    0          +5.7 ps    0         138    3,403 um2    fcu_slice_s6
+T4     fcu_top    sign-off, no   -43.8 ps    -93 ps     -103.4 ps  0         0      1,359 um2    fcu_top_route
+                  DRC deck                              (at SS)
 =====  =========  =============  ==========  =========  =========  ========  =====  ===========  ===============
 
 Run S1 had SB_DEPTH 16, and run S2 and later have 12. Run T1 placed the top
@@ -82,3 +85,26 @@ slice chains and through all 18 chains of the top with the slice netlist
 in each copy, the four-state run with the slice's final netlist, and the
 floorplan and bump checks of both levels. All passed.
 
+
+Run S6 put clock buffers on the slow gated clock branches of run S5 and
+hold buffers for a 12 ps margin, and routed only the changed nets with
+every other net held as special wiring (make slice-eco). Its clock slew
+passed sign-off, but the router did not keep corner spacing against the
+held wiring, and sign-off found 138 corner-spacing misses on M2 to M4, so
+the final slice stays run S5. Its figures are sign-off's, and the DRC
+figure is the count of sign-off's routing check.
+
+After run S6, four slice modules (arbiter, scoreboard, walker, L2 write)
+arm their assertions only after the first reset, as the top's have since
+commit 6ff5ef8 (commit aafea59). The reason is a sign-off report: the
+top's gatesim on the routed top simulates each slice copy as RTL from
+random starts, and buffer_never_overflows fired at time 0. No synthesized
+logic changes; the slice's sign-off of run S5 was run again on the new RTL
+(SIGNOFF OPEN, clocks alone).
+
+Run T4 is the detailed routing of run T3's global route, on 8 threads in
+13 passes and 3 hours 5 minutes, with violations after each pass of 3,533,
+540, 384, 98, 61, 61, 26, 26, 20, 17, 9, 9 and 0. Fill, extraction and
+the GDS with the slice of run S5 merged in followed, then a threshold-swap
+ECO in one-corner sessions (make top-eco-vt, variant vt). Its slack is
+sign-off's, at SS, for the functional mode; the record has the rest.

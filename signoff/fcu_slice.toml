@@ -12,7 +12,7 @@ design  = "designs/fcu_slice.json"
 
 [vars]
 synth_run = "build/orfs/results/asap7/fcu_slice/base"
-final_run = "build/orfs/results/asap7/fcu_slice/eco"
+final_run = "build/orfs/results/asap7/fcu_slice/vt"
 
 [files]
 synth = "$synth_run/1_2_yosys.v"

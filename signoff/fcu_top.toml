@@ -11,7 +11,7 @@ design  = "designs/fcu_top.json"
 # The supplies are fed at the bump points of the bump list (bumps.toml).
 
 [vars]
-top_run      = "build/orfs/results/asap7/fcu_top/eco"
+top_run      = "build/orfs/results/asap7/fcu_top/route"
 slice_views  = "build/slice_views"
 slice_report = "build/signoff/fcu_slice/report.json"
 
@@ -100,3 +100,27 @@ report = "$slice_report"
 [[timing.analog_port]]
 name   = ["l2w_*", "lkp_*"]
 reason = "wired straight to the slice pins 2.16 um away; the slice's own port buffers drive and read them, within its 410 ps budgets"
+
+# --------------------------------------------------------------------------
+# Constant outputs and functional-mode scan inputs
+# --------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["cpl_data[1]", "cpl_data[2]", "cpl_data[3]", "cpl_data[4]", "cpl_data[5]", "cpl_data[6]", "cpl_data[7]"]
+reason = "completion status codes are 0x00 and 0x01 only (interface description, 1.2 Completion), so status bits 7 to 1 are 0"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "responses are OKAY (00) or SLVERR (10) only (interface description, 3 Registers), so bit 0 of each is 0"
+
+# In the functional mode scan_en is held low, so every scan flop of the
+# slices takes D and scan_in carries no data; its setup has a false path
+# there (fcu_top.sdc) and the bench asserts scan_en low (scan_held_low).
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_slice_*.scan_in"]
+modes  = ["func"]
+reason = "scan_in carries no data in the functional mode: scan_en is held low, so the slices' scan flops take D; the bench asserts it (scan_held_low)"

@@ -37,13 +37,6 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_DIR)/route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/route_figures.tcl
 
-# From the fifth pass on, a few workers took about 25 minutes a pass with
-# some 60 violations left (run T3). Detailed routing stops after four
-# passes, and route_post.tcl routes the nets of the last violations again
-# with every other net held.
-export DETAILED_ROUTE_END_ITERATION = 4
-export POST_DETAIL_ROUTE_TCL        = $(TOP_DIR)/route_post.tcl
-
 # --------------------------------------------------------------------------
 # Final report and GDS
 # --------------------------------------------------------------------------

@@ -39,6 +39,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # estimated from placement.
 estimate_parasitics -placement
 read_spef $::env(RESULTS_DIR)/6_0_source.spef
+# The flow's written SDC carries the minimum delay from core_clk to cfg_clk
+# that stood in for the hold check with both corners loaded (cts_post.tcl).
+# With one corner loaded the hold check itself is right, so it goes.
+unset_path_exceptions -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]

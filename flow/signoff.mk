@@ -4,13 +4,14 @@
 
 # The final slice is the routed base run after its threshold-swap ECO
 # (make slice-eco-vt). Its views are copied to one folder, which the top's
-# flow, the top's sign-off and the project's scripts read. The ECOs with
-# new cells and routing (make slice-eco, make top-eco) are not in this
-# chain: their routing breaks corner spacing (eco_route.tcl).
+# flow, the top's sign-off and the project's scripts read. The final top
+# is the routed variant 'route' after its threshold-swap ECO (make
+# top-eco-vt), in the variant 'vt'. The ECOs with new cells and routing
+# (make slice-eco, make top-eco) are not in this chain.
 SLICE_FINAL_RUN   = $(VT_RUN)
 SLICE_VIEWS_FINAL = $(abspath build/slice_views)
 TOP_FINAL_VARIANT = route
-TOP_FINAL_RUN     = $(TOP_WORK)/results/asap7/fcu_top/$(TOP_FINAL_VARIANT)
+TOP_FINAL_RUN     = $(TOP_VT_RUN)
 SIGNOFF_LOG       = build/signoff_make
 
 SLICE_PUBLISHED = fcu_slice.lef fcu_slice_slow.lib fcu_slice_typ.lib fcu_slice_fast.lib \
@@ -41,7 +42,7 @@ signoff_step = { $(2); } > $(SIGNOFF_LOG)/$(1).log 2>&1; \
 signoff: sram-views
 	@rm -rf $(SIGNOFF_LOG) && mkdir -p $(SIGNOFF_LOG)
 	$(MAKE) --no-print-directory slice-publish
-	$(MAKE) --no-print-directory $(TOP_FINAL) top-final
+	$(MAKE) --no-print-directory $(TOP_FINAL) top-eco-vt
 	@$(call signoff_step,fcu_slice,signoff run signoff/fcu_slice.toml -j $(SIGNOFF_JOBS))
 	@$(call signoff_step,fcu_top,signoff run signoff/fcu_top.toml -j $(SIGNOFF_JOBS))
 	@$(call signoff_step,flat_timing,$(MAKE) --no-print-directory flat-timing)

@@ -128,15 +128,38 @@ its first pass took 23 minutes on 6 threads and left 3,145 violations
 nets special, and the trial was stopped. A first pass with every held net
 regular was as slow.
 
-6 Outcome
+6 Second routing: exact copies
+==============================
+
+The router reads a special wire of shape type NONE as a path extended by
+half its width at each end (its io::Parser), while the copied rectangles
+already hold the wire's own extensions: each held line end was seen
+lengthened, so the router took a line end for a parallel run and left a
+corner or end-of-line miss against the real, shorter end. The copies are
+now of shape type STRIPE, which the router keeps as drawn, and the ECO was
+run again (variant eco, 21 minutes, detailed routing with 1,973 violations
+after the first pass and 0 after the last).
+
+Its sign-off (stopped after routing and DRC had been judged; slack,
+electrical, LVS, equivalence and coverage had passed) left 31 routing
+misses in place of 142: corner spacing 9 on M2 and 4 on M4, end-of-line
+keep-outs 12 on M3 to M5, and 6 spacing and end-of-line misses on M4 and
+M5. For five of the named pairs the two databases were compared: in each,
+one net was routed again and the other was held and has patch rectangles
+in its wire (RECT in the wire encoding, 2 to 55 of them), which the path
+iterator used for the copies does not return. So the copies still lack
+metal, and the next step is to decode each held wire's patches with
+dbWireDecoder and copy them too.
+
+7 Outcome
 =========
 
-Run S6 is not the final slice. Its layout breaks corner spacing at 138
-places, where run S5 breaks only the clock-pin slew limit on 23 pins, so
+Run S6 is not the final slice. Its first routing broke corner spacing
+at 138 places and its second left 31 rule misses, where run S5 breaks
+only the clock-pin slew limit on 23 pins, so
 the views, the top and the project's checks stay on run S5, and the
 clock slew stays open (signoff/pending). ``make slice-eco`` is kept as it
-ran the first routing, with this weakness written in eco_route.tcl. Ways
-to close it that were not tried here: route the changed nets in a copy of
-the database and run the kit's deck on the result before it is taken, or
-mend the clock branches in the tree stage and route the slice again
-(about three hours).
+ran the second routing, with its weakness written in eco_route.tcl. Ways
+to close it: copy the held wires' patches too (section 6), or mend the
+clock branches in the tree stage and route the slice again (about three
+hours).

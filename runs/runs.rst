@@ -90,8 +90,10 @@ Run S6 put clock buffers on the slow gated clock branches of run S5 and
 hold buffers for a 12 ps margin, and routed only the changed nets with
 every other net held as special wiring (make slice-eco). Its clock slew
 passed sign-off, but the router did not keep corner spacing against the
-held wiring, and sign-off found 138 corner-spacing misses on M2 to M4, so
-the final slice stays run S5. Its figures are sign-off's, and the DRC
+held wiring, and sign-off found 138 corner-spacing misses on M2 to M4. A
+second routing with exact copies of the held wires left 31 rule misses,
+each against a held wire's patch rectangles, which the copies still lack,
+so the final slice stays run S5. Its figures are sign-off's, and the DRC
 figure is the count of sign-off's routing check.
 
 After run S6, four slice modules (arbiter, scoreboard, walker, L2 write)

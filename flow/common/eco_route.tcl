@@ -9,6 +9,15 @@
 # the changed nets. Afterwards the pins are connected again, the copy is
 # removed and the held nets keep their own wires untouched.
 #
+# The copies keep the wire's exact rectangles (shape type STRIPE, see
+# below): with type NONE the router lengthened them by half a width at each
+# end and broke corner spacing against the real ends.
+#
+# Known weakness: dbWirePathItr gives a wire's paths and vias but not its
+# patch rectangles (RECT in the wire encoding), so the copies lack them.
+# In the second routing of slice run S6, 31 rule misses were left, each
+# between a rerouted net and a held net with patches (fcu_slice_s6.rst).
+#
 # eco_route_changed changed new_insts route_args
 #   changed    dict of net name -> dbNet that must be routed again
 #   new_insts  instances that are new, resized or moved; a held net whose
@@ -28,7 +37,6 @@ proc eco_route_changed {changed new_insts route_args} {
   }
   lassign [eco_route_hold $changed $boxes {M1 M2 V1 V2}] held changed
   global_route -verbose
-  set held [eco_route_release_near $held $changed 1000]
   detailed_route {*}$route_args
   eco_route_release $held $changed
   return [dict size $changed]
@@ -138,12 +146,18 @@ proc eco_route_hold {changed boxes layers} {
       incr crossed
       continue
     }
+    # The router extends a special wire of shape type NONE by half its
+    # width past both ends (io::Parser), while these rectangles already
+    # hold the wire's own extensions. A copy so lengthened made the router
+    # take a line end for a parallel run, and left corner-spacing and
+    # end-of-line misses against the real, shorter end (138 in the first
+    # routing of slice run S6). Any other type keeps the rectangle as it is.
     set swire [odb::dbSWire_create $net ROUTED]
     foreach r $rects {
-      odb::dbSBox_create $swire {*}$r NONE
+      odb::dbSBox_create $swire {*}$r STRIPE
     }
     foreach v $vias {
-      odb::dbSBox_create $swire {*}$v NONE
+      odb::dbSBox_create $swire {*}$v STRIPE
     }
     # The router reads every net's guides, and a special net's stop it
     # (DRT-0218), so a held net's guides go too.
@@ -197,61 +211,6 @@ proc eco_route_hold {changed boxes layers} {
   }
 
   return [list $held $changed]
-}
-
-# The detailed router holds only its spacing rules, not corner spacing or
-# end-of-line keep-outs, against special wiring: run S6 of the slice, routed
-# against special wiring alone, broke corner spacing on M2 to M4 at 138
-# places, each between a rerouted and a held net. So after global routing,
-# every held net whose wiring lies within margin (database units) of a
-# changed net's guides becomes a regular net again, with its wire and no
-# guides: the detailed router then keeps it as it is and checks every rule
-# against it. Returns the nets still held.
-proc eco_route_release_near {held changed margin} {
-  set tiles [dict create]
-  dict for {name net} $changed {
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      set xl [expr {[$box xMin] - $margin}]
-      set yl [expr {[$box yMin] - $margin}]
-      set xh [expr {[$box xMax] + $margin}]
-      set yh [expr {[$box yMax] + $margin}]
-      for {set tx [expr {$xl / 5000}]} {$tx <= $xh / 5000} {incr tx} {
-        for {set ty [expr {$yl / 5000}]} {$ty <= $yh / 5000} {incr ty} {
-          dict lappend tiles "$tx,$ty" [list $xl $yl $xh $yh]
-        }
-      }
-    }
-  }
-  set still {}
-  set near 0
-  foreach entry $held {
-    lassign $entry net iterms wire bbox
-    lassign $bbox sxl syl sxh syh
-    set hit 0
-    for {set tx [expr {$sxl / 5000}]} {$tx <= $sxh / 5000 && !$hit} {incr tx} {
-      for {set ty [expr {$syl / 5000}]} {$ty <= $syh / 5000 && !$hit} {incr ty} {
-        if {![dict exists $tiles "$tx,$ty"]} {
-          continue
-        }
-        foreach b [dict get $tiles "$tx,$ty"] {
-          lassign $b bxl byl bxh byh
-          if {$sxl < $bxh && $sxh > $bxl && $syl < $byh && $syh > $byl} {
-            set hit 1
-            break
-          }
-        }
-      }
-    }
-    if {$hit} {
-      eco_route_release [list $entry] {}
-      incr near
-    } else {
-      lappend still $entry
-    }
-  }
-  utl::info FLW 905 "$near held nets lie near the changed nets' guides and are regular again, [llength $still] stay special"
-  return $still
 }
 
 # Held nets back to their own wires

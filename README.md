@@ -15,40 +15,55 @@ The routed slice (run S5): routing by layer, the four SRAM banks in dark
 grey with their M5 and M6 grid, and the sensor keep-out hatched in red at
 the north-west corner.
 
+![Routed top](runs/fcu_top_route.png)
+
+The routed top (run T4): the eight slices as their abstracts, with their
+M5 and M6 grid and keep-outs, around the spine of top logic in the middle.
+
 ## Status
 
-The design is not signed off. The slice is routed and streamed, and its
-final sign-off run (S5) passes every check but one, the clock-pin slew of
-one gated branch. The flat static IR of the
-whole die, the main acceptance item, is within 3% per rail at 1.25 times
-the power-virus load. The top is placed, clocked and globally routed
-against the slice views, and its detailed routing, GDS and layout
-sign-off are open. The RTL is frozen at commit 6ff5ef8.
+The design is not signed off. The slice (run S5) passes its sign-off but
+for one check, the clock-pin slew of one gated branch (SIGNOFF OPEN, with
+that item pending). The flat static IR of the whole die, the main
+acceptance item, is within 3% per rail at 1.25 times the power-virus load
+on the routed top. The top (run T4) is routed with no violation and
+streamed with the slices merged in, and its sign-off, run without the DRC
+deck, coverage, mutants and record, passes 23 checks (routing, LVS, IR,
+power, gatesim, equivalence among them) and fails slack and clocks: hold
+into the scan inputs of cfg_clk registers, one setup path into a clock
+gate, and one clock pin. Flat timing finds boundary misses that the slice
+views hide. The RTL is frozen at commit aafea59, which after 6ff5ef8 only
+arms the slice assertions after the first reset.
 
-The table below holds the targets against the measured results, with the
-run and the commit of each figure. The runs are listed in the run log
-(runs/runs.rst).
+The figures below come from commits 14feb62 (slice run S5, sign-off run
+again on the RTL of aafea59) and 0aaa5cd (top run T4). The runs are listed
+in the run log (runs/runs.rst).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| static IR, whole die, 1.25 x virus load | at most 3% per rail | VDD 1.61%, VSS 1.69% | flat IR on S5 and T3, 14feb62 |
+| static IR, whole die, 1.25 x virus load | at most 3% per rail | VDD 1.61%, VSS 1.69% | flat IR on S5 and routed T4, 0aaa5cd |
+| static IR, top level (slices as macros), virus load | at most 1.6% per rail | VDD 0.76%, VSS 0.75% | sign-off T4, 0aaa5cd |
 | static IR, slice, virus load | at most 0.8% per rail | VDD 0.22%, VSS 0.55% | sign-off S5, 14feb62 |
 | slice setup and hold, SS and FF, both modes | slack not negative | setup +6.1 ps, hold +1.0 ps | sign-off S5, 14feb62 |
 | slice clock-pin slew at TT | at most 60 ps | 81.1 ps on 23 of 2,763 pins (open) | sign-off S5, 14feb62 |
 | slice DRC, LVS, GDS | clean, no class beyond a stock block's | passed | sign-off S5, 14feb62 |
-| top timing after routing | slack not negative | not signed off; flow hold misses of 60 to 98 ps on cfg_clk scan inputs (open) | T3, 5243c4e |
-| top DRC, LVS, GDS | clean | not run: detailed routing open | T3, 5243c4e |
-| flat timing across the hierarchy | slack not negative | not run on the final views (open) | |
-| sweep rate, aligned clear | 64 tiles/cycle/slice | 64.0 | sign-off S5 bench, 14feb62 |
-| lookup latency | at most 7 cycles | 5 | sign-off S5 bench, 14feb62 |
-| bench on RTL and netlists | every run passes | 12 of 12 runs, gatesim 24 of 24 | sign-off S5, 14feb62 |
+| top setup after routing, SS | slack not negative | -43.8 ps on 6 endpoints (open) | sign-off T4, 0aaa5cd |
+| top hold after routing | slack not negative | -103.4 ps at SS, 40 to 47 endpoints (open) | sign-off T4, 0aaa5cd |
+| top clock-pin slew at TT | at most 60 ps | 62.4 ps on 1 of 1,487 pins (open) | sign-off T4, 0aaa5cd |
+| top routing and LVS | clean | router 0 violations, routing and LVS passed | sign-off T4, 0aaa5cd |
+| top DRC deck | clean | see runs/fcu_top_route.rst | T4 |
+| flat timing across the hierarchy | slack not negative | setup -77.6 ps, hold -103.4 ps (open) | flat timing T4 and S5, 0aaa5cd |
+| sweep rate, aligned clear | 64 tiles/cycle/slice | 64.0 | sign-off T4 bench, 0aaa5cd |
+| lookup latency | at most 7 cycles | 5 | sign-off T4 bench, 0aaa5cd |
+| bench on RTL and netlists | every run passes | 15 of 15 runs, gatesim 24 of 24 at each level | sign-off S5 and T4, 0aaa5cd |
 | mutants caught, fcu_top | 85% / 70% | 30 of 30 / 20 of 20 | CI, 0248b16 |
-| mutants caught, fcu_slice | 85% / 70% | 28 of 30 / 20 of 20 | sign-off S5, 14feb62 |
-| coverage, lines and branches | 90% | passed | sign-off S5, 14feb62 |
+| mutants caught, fcu_slice | 85% / 70% | 28 of 30 / 20 of 20 | sign-off S5 on aafea59 |
+| coverage, lines and branches | 90% | passed | sign-off S5 on aafea59 |
 | slice cells | about 24,000 | 24,873 synthesized, 26,707 routed | S5, 14feb62 |
 | slice starting utilization | 54% | 54.0% | S2, 23fe830 |
-| SLVT share of cells | at most 25% | slice 19.1%, top 7.6% | S5 and T3, 14feb62 |
-| power-virus write acceptance | full rate | 0.53 per cycle (open) | bench test=workload, 14feb62 |
+| SLVT share of cells | at most 25% | slice 19.1%, top 8.0% | S5 and T4, 0aaa5cd |
+| power, whole die, virus load | (no limit) | 162.5 mW | sign-off T4, 0aaa5cd |
+| power-virus write acceptance | full rate | 0.53 per cycle (open) | bench test=workload, 0aaa5cd |
 
 Figures that rest on the SRAM's typical-only view or on its 3.5 mW power
 estimate are estimates, which covers every power and IR figure.
@@ -57,15 +72,20 @@ Closed: the specification and its review, the two Murphi models (make
 model), the RTL of both levels (frozen), the bench with its reference
 model, constraints in both modes, both floorplans with their power grids
 and the top's bump list, scan swap and stitching, the slice's back end to
-GDS and views with its threshold-swap ECO, and the project's own checks
-(floorplan, bumps, four-state run, scan shift, Vt share, SRAM power share,
-flat IR), each seen to fail on a bad input. Open:
+GDS and views with its threshold-swap ECO, the top's back end to GDS with
+its threshold-swap ECO, and the project's own checks (floorplan, bumps,
+four-state run, scan shift, Vt share, SRAM power share, flat IR, flat
+timing), each seen to fail on a bad input. Open:
 
-- the slice's clock-pin slew on one gated branch, which needs clock
-  buffers and so a routed ECO (make slice-eco exists, but its detailed
-  routing takes hours);
-- the top's detailed routing, GDS, layout sign-off and hold repair of the
-  cfg_clk scan inputs, and the flat timing run on the final views;
+- the slice's clock-pin slew on one gated branch. A routing ECO that
+  routes only changed nets (make slice-eco, run S6) fixed it, but left 31
+  routing rule misses against held wires whose patch rectangles its copies
+  lack (138 in its first routing; runs/fcu_slice_s6.rst);
+- the top's hold into cfg_clk scan inputs, which needs delay cells and so
+  a routing ECO, its setup path from cmd_valid into the command clock
+  gate, and one clock pin at 62.4 ps;
+- flat timing across the slice boundary (setup -77.6 ps, hold -40.1 ps);
+- the DRC deck, coverage, mutants and record on the routed top;
 - the power-virus write rate, short of full rate (specification 6.3);
 - `make signoff` from a clean checkout: written, not yet run end to end.
   The figures above come from the stages run one by one.
@@ -87,8 +107,8 @@ python3-matplotlib; both targets install what is missing with apt.
 | `make test` | bench and mutants at both levels |
 | `make signoff` | both levels to GDS, the sign-off of each, and the project's scripts on the final databases |
 | `make model` | the two Murphi models of the ordering rules |
-| `make slice-place`, `make slice-final`, `make slice-eco-vt` | the slice flow through placement, to GDS, and its threshold-swap ECO |
-| `make top-place`, `make top-final` | the top flow through placement and to GDS |
+| `make slice-place`, `make slice-final`, `make slice-eco-vt`, `make slice-eco` | the slice flow through placement, to GDS, its threshold-swap ECO and its ECO with new cells and routing |
+| `make top-place`, `make top-final`, `make top-eco-vt`, `make top-eco` | the top flow through placement, to GDS, its threshold-swap ECO and its timing ECO with routing |
 | `make flat-ir`, `make flat-timing` | the flat IR of the whole die and the flat timing of the hierarchy |
 | `make xcheck`, `make scan-shift`, `make vt-share`, `make sram-power` | the four-state run, the scan shift run, the Vt share and the SRAM power share |
 

@@ -243,7 +243,43 @@ had no gate left to speed up.
    FIGURES vt_fast_before  setup_wns   100.9  setup_tns       0.0  hold_wns  -68.6  hold_tns -3044.0
    FIGURES vt_fast_swapped setup_wns   100.9  setup_tns       0.0  hold_wns  -68.6  hold_tns -3015.1
 
-SIGNOFF_T4_RESULTS
+The sign-off of the threshold-swapped top (variant vt, on 8 threads,
+every check but drc, coverage, mutants and record, with the slice's
+sign-off of run S5 on the RTL of commit aafea59 as its level below):
+
+.. code-block:: text
+
+   SIGNOFF FAIL fcu_top (not signed off): 23 passed; failed: slack, clocks; open: levels;
+   not applicable: frozen, antenna, rebuilt, faults; not run: coverage, mutants, drc, record
+
+============  ======  =====================================================
+check         result  figure or cause
+============  ======  =====================================================
+routing       pass    6 of 6 items; router 0 violations
+lvs           pass    metal and vias traced to the cells' pins; no LVS deck
+                      for asap7
+ir            pass    VDD 0.76%, VSS 0.75% against 1.6%, fed at the 198 and
+                      219 bump points
+power         pass    162.5 mW on the virus window, 160.6 mW of it in the
+                      slices
+gatesim       pass    24 of 24, synthesized and final netlists
+bench         pass    15 of 15; 64 tiles a cycle, lookup latency 5
+electrical    pass    13 of 13 after the swaps
+structure,    pass    with the entries above
+crossings
+slack         fail    setup -43.8 ps at SS, cmd_valid to the command clock
+                      gate enable (6 endpoints); hold -103.4 ps at SS,
+                      -81.4 at TT, -68.6 at FF into scan inputs of cfg_clk
+                      registers (40 to 47 endpoints)
+clocks        fail    62.4 ps at TT on one register clock pin
+                      (g_queue[7].u_queue.sub_last[11]), against 60
+levels        open    the slice's run S5 is SIGNOFF OPEN on its clock slew
+============  ======  =====================================================
+
+The placement, grid, size, design, parasitics, corners, equivalence, rtl,
+macros, sdc, constrained, exceptions and goals checks passed too. The
+Vt share script reads 8.0% SLVT in the top's cells, and the scan shift
+script passes all 18 chains with the slice netlist in each copy.
 
 7 Not done
 ==========

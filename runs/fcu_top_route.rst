@@ -277,7 +277,9 @@ levels        open    the slice's run S5 is SIGNOFF OPEN on its clock slew
 ============  ======  =====================================================
 
 The placement, grid, size, design, parasitics, corners, equivalence, rtl,
-macros, sdc, constrained, exceptions and goals checks passed too. The
+macros, sdc, constrained, exceptions and goals checks passed too. A
+separate run of coverage and mutants on the RTL of commit aafea59 passed
+(lines 99.7%, branches 99.7%, mutants 30 of 30 and 20 of 20). The
 Vt share script reads 8.0% SLVT in the top's cells, and the scan shift
 script passes all 18 chains with the slice netlist in each copy.
 
@@ -294,4 +296,5 @@ the command gate's enable (6 endpoints, 44 ps) needs the gate's enable
 logic placed nearer the port or a budget change in the specification.
 The slice's clock latency of 287 ps is set by hand in config_backend.mk
 from run S3; run S5's port registers sit at 277 ps. The DRC deck, the
-function checks and the record were not run on the top's layout.
+record was not run on the top's layout; the DRC deck had judged 122 of
+its 222 windows when this record was written.

@@ -56,9 +56,9 @@ in the run log (runs/runs.rst).
 | sweep rate, aligned clear | 64 tiles/cycle/slice | 64.0 | sign-off T4 bench, 0aaa5cd |
 | lookup latency | at most 7 cycles | 5 | sign-off T4 bench, 0aaa5cd |
 | bench on RTL and netlists | every run passes | 15 of 15 runs, gatesim 24 of 24 at each level | sign-off S5 and T4, 0aaa5cd |
-| mutants caught, fcu_top | 85% / 70% | 30 of 30 / 20 of 20 | CI, 0248b16 |
+| mutants caught, fcu_top | 85% / 70% | 30 of 30 / 20 of 20 | sign-off T4 on aafea59 |
 | mutants caught, fcu_slice | 85% / 70% | 28 of 30 / 20 of 20 | sign-off S5 on aafea59 |
-| coverage, lines and branches | 90% | passed | sign-off S5 on aafea59 |
+| coverage, lines and branches | 90% | slice 99.5% / 99.4%, top 99.7% / 99.7% | sign-off S5 and T4 on aafea59 |
 | slice cells | about 24,000 | 24,873 synthesized, 26,707 routed | S5, 14feb62 |
 | slice starting utilization | 54% | 54.0% | S2, 23fe830 |
 | SLVT share of cells | at most 25% | slice 19.1%, top 8.0% | S5 and T4, 0aaa5cd |
@@ -85,7 +85,7 @@ timing), each seen to fail on a bad input. Open:
   a routing ECO, its setup path from cmd_valid into the command clock
   gate, and one clock pin at 62.4 ps;
 - flat timing across the slice boundary (setup -77.6 ps, hold -40.1 ps);
-- the DRC deck, coverage, mutants and record on the routed top;
+- the DRC deck and the record on the routed top;
 - the power-virus write rate, short of full rate (specification 6.3);
 - `make signoff` from a clean checkout: written, not yet run end to end.
   The figures above come from the stages run one by one.

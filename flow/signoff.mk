@@ -3,12 +3,13 @@
 # ==========================================================================
 
 # The final slice is the routed base run after its threshold-swap ECO
-# (make slice-eco-vt). Its views are copied to one folder, which the top's
+# (make slice-eco-vt) and its routed ECO of new cells and changed nets
+# (make slice-eco). Its views are copied to one folder, which the top's
 # flow, the top's sign-off and the project's scripts read. The final top
 # is the routed variant 'route' after its threshold-swap ECO (make
-# top-eco-vt), in the variant 'vt'. The ECOs with new cells and routing
-# (make slice-eco, make top-eco) are not in this chain.
-SLICE_FINAL_RUN   = $(VT_RUN)
+# top-eco-vt), in the variant 'vt'. The top's routed ECO (make top-eco) is
+# not yet in this chain.
+SLICE_FINAL_RUN   = $(ECO_RUN)
 SLICE_VIEWS_FINAL = $(abspath build/slice_views)
 TOP_FINAL_VARIANT = route
 TOP_FINAL_RUN     = $(TOP_VT_RUN)
@@ -23,7 +24,7 @@ TOP_FINAL = TOP_VARIANT=$(TOP_FINAL_VARIANT) SLICE_VIEWS=$(SLICE_VIEWS_FINAL)
 # Slice views for the top
 # --------------------------------------------------------------------------
 .PHONY: slice-publish
-slice-publish: slice-eco-vt
+slice-publish: slice-eco
 	@mkdir -p $(SLICE_VIEWS_FINAL)
 	cp $(addprefix $(SLICE_FINAL_RUN)/,$(SLICE_PUBLISHED)) $(SLICE_VIEWS_FINAL)/
 	cp $(SLICE_RUN)/1_2_yosys.v $(SLICE_RUN)/2_floorplan.odb $(SLICE_VIEWS_FINAL)/

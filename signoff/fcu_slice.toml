@@ -7,12 +7,13 @@ design  = "designs/fcu_slice.json"
 
 # --------------------------------------------------------------------------
 # Layout: synthesis netlist of the flow and the final database after the
+# routed timing and clock ECO (make slice-eco), which starts from the
 # threshold-swap ECO (make slice-eco-vt)
 # --------------------------------------------------------------------------
 
 [vars]
 synth_run = "build/orfs/results/asap7/fcu_slice/base"
-final_run = "build/orfs/results/asap7/fcu_slice/vt"
+final_run = "build/orfs/results/asap7/fcu_slice/eco"
 
 [files]
 synth = "$synth_run/1_2_yosys.v"

@@ -13,10 +13,11 @@
 # below): with type NONE the router lengthened them by half a width at each
 # end and broke corner spacing against the real ends.
 #
-# Known weakness: dbWirePathItr gives a wire's paths and vias but not its
-# patch rectangles (RECT in the wire encoding), so the copies lack them.
-# In the second routing of slice run S6, 31 rule misses were left, each
-# between a rerouted net and a held net with patches (fcu_slice_s6.rst).
+# dbWirePathItr gives a wire's paths and vias but not its patch rectangles
+# (RECT in the wire encoding). Without them the second routing of slice
+# run S6 left 31 rule misses, each between a rerouted net and a held net's
+# patch (runs/fcu_slice_s6.rst), so the patches are read with a
+# dbWireDecoder and copied too (eco_route_patches).
 #
 # eco_route_changed changed new_insts route_args
 #   changed    dict of net name -> dbNet that must be routed again
@@ -27,6 +28,35 @@
 
 proc eco_route_box_key {x y} {
   return "[expr {$x / 5000}],[expr {$y / 5000}]"
+}
+
+# Patch rectangles of a wire: each RECT is relative to the point before it
+# and lies on the layer of that point. The Tcl binding of getRect has no
+# output arguments, so the four deltas are read from the wire's data at the
+# RECT opcode (dbWireEncoder::addRect writes them in that order).
+proc eco_route_patches {wire} {
+  set dec [odb::dbWireDecoder]
+  set rects {}
+  $dec begin $wire
+  set x ""
+  set y ""
+  set op [$dec next]
+  while {$op != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$dec getPoint] x y
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      set at [$dec getJunctionId]
+      if {$x eq "" || ([$wire getOpcode $at] & 0x1F) != 14} {
+        utl::error FLW 905 "patch of net [[$wire getNet] getName] at $at cannot be decoded"
+      }
+      lassign [list [$wire getData $at] [$wire getData [expr {$at + 1}]] \
+        [$wire getData [expr {$at + 2}]] [$wire getData [expr {$at + 3}]]] dx1 dy1 dx2 dy2
+      lappend rects [list [$dec getLayer] [expr {$x + min($dx1, $dx2)}] [expr {$y + min($dy1, $dy2)}] \
+        [expr {$x + max($dx1, $dx2)}] [expr {$y + max($dy1, $dy2)}]]
+    }
+    set op [$dec next]
+  }
+  return $rects
 }
 
 proc eco_route_changed {changed new_insts route_args} {
@@ -83,6 +113,7 @@ proc eco_route_hold {changed boxes layers} {
   set pshape [odb::dbWirePathShape]
   set held {}
   set crossed 0
+  set patch_count 0
   foreach net [$block getNets] {
     set name [$net getName]
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -140,6 +171,29 @@ proc eco_route_hold {changed boxes layers} {
         }
       }
     }
+    set patches [eco_route_patches $wire]
+    foreach r $patches {
+      lassign $r layer sxl syl sxh syh
+      if {$hit || ![dict size $tiles] || ![dict exists $low_layers $layer]} {
+        continue
+      }
+      for {set tx [expr {$sxl / 5000}]} {$tx <= $sxh / 5000 && !$hit} {incr tx} {
+        for {set ty [expr {$syl / 5000}]} {$ty <= $syh / 5000 && !$hit} {incr ty} {
+          if {![dict exists $tiles "$tx,$ty"]} {
+            continue
+          }
+          foreach b [dict get $tiles "$tx,$ty"] {
+            lassign $b bxl byl bxh byh
+            if {$sxl < $bxh && $sxh > $bxl && $syl < $byh && $syh > $byl} {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+    }
+    incr patch_count [llength $patches]
+    lappend rects {*}$patches
     if {$hit} {
       odb::dbWire_destroy $wire
       dict set changed $name $net
@@ -197,7 +251,7 @@ proc eco_route_hold {changed boxes layers} {
     }
     lappend held [list $net $iterms $wire [list $xl $yl $xh $yh]]
   }
-  utl::info FLW 902 "[llength $held] nets held as fixed wiring, [dict size $changed] to route ($crossed of them cross a box)"
+  utl::info FLW 902 "[llength $held] nets held as fixed wiring with $patch_count patches, [dict size $changed] to route ($crossed of them cross a box)"
 
   # Wires and guides of the changed nets go
   dict for {name net} $changed {

@@ -65,39 +65,6 @@ top-route-record:
 	  -rd png=runs/fcu_top_route.png
 
 # --------------------------------------------------------------------------
-# Timing ECO on the routed top: variant 'eco'
-# --------------------------------------------------------------------------
-# flow/fcu_top/eco.tcl repairs in two sessions of one corner each, since
-# with both loaded cfg_clk's latency mixes the corners, and routes only the
-# nets that it changed. ORFS's final report and GDS then run on the variant.
-TOP_ECO_RUN  = $(TOP_WORK)/results/asap7/fcu_top/eco
-TOP_ECO_ORFS = $(TOP_BACK_ORFS) FLOW_VARIANT=eco HOLD_SLACK_MARGIN=10 SETUP_SLACK_MARGIN=10
-TOP_ECO_INPUTS = $(TOP_DIR)/eco.tcl flow/common/eco_route.tcl $(TOP_DIR)/fcu_top.sdc
-
-.PHONY: top-eco
-top-eco: top-final
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(TOP_ECO_RUN)/6_final.gds
-
-$(TOP_ECO_RUN)/6_0_source.odb: $(TOP_RUN)/6_final.odb
-	mkdir -p $(TOP_ECO_RUN)
-	cp $(TOP_RUN)/6_final.sdc $(TOP_ECO_RUN)/6_0_source.sdc
-	cp $(TOP_RUN)/6_final.spef $(TOP_ECO_RUN)/6_0_source.spef
-	cp $(TOP_RUN)/1_2_yosys.v $(TOP_ECO_RUN)/1_2_yosys.v
-	cp $(TOP_RUN)/6_final.odb $@
-
-$(TOP_ECO_RUN)/6_0_eco_slow.odb: $(TOP_ECO_RUN)/6_0_source.odb $(TOP_ECO_INPUTS)
-	$(TOP_ECO_ORFS) run CORNERS=slow ECO_STEP=slow \
-	  RUN_SCRIPT=$(abspath $(TOP_DIR)/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco_slow
-
-$(TOP_ECO_RUN)/6_1_fill.odb: $(TOP_ECO_RUN)/6_0_eco_slow.odb
-	$(TOP_ECO_ORFS) run CORNERS=fast ECO_STEP=fast \
-	  RUN_SCRIPT=$(abspath $(TOP_DIR)/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco_fast
-
-$(TOP_ECO_RUN)/6_final.gds: $(TOP_ECO_RUN)/6_1_fill.odb
-	$(TOP_ECO_ORFS) do-6_report do-gds
-	cp $(TOP_ECO_RUN)/6_1_fill.sdc $(TOP_ECO_RUN)/6_final.sdc
-
-# --------------------------------------------------------------------------
 # Threshold-swap ECO on the routed top: variant 'vt'
 # --------------------------------------------------------------------------
 # flow/fcu_top/eco_vt.tcl swaps flavours in two sessions of one corner
@@ -127,3 +94,45 @@ $(TOP_VT_RUN)/6_1_fill.odb: $(TOP_VT_RUN)/6_0_vt_slow.odb
 $(TOP_VT_RUN)/6_final.gds: $(TOP_VT_RUN)/6_1_fill.odb
 	$(TOP_VT_ORFS) do-6_report do-gds
 	cp $(TOP_VT_RUN)/6_1_fill.sdc $(TOP_VT_RUN)/6_final.sdc
+
+# --------------------------------------------------------------------------
+# Timing ECO on the routed top: variant 'eco'
+# --------------------------------------------------------------------------
+# flow/fcu_top/eco.tcl starts from the threshold-swap variant 'vt', repairs
+# in three sessions of one corner each (clock pin slew at TT, setup and
+# hold at SS, hold at FF), since with two corners loaded cfg_clk's latency
+# mixes them, and routes only the nets that it changed. ORFS's final report
+# and GDS then run on the variant.
+SLICE_LIB_TYP ?= $(SLICE_VIEWS)/fcu_slice_typ.lib
+TOP_ECO_RUN  = $(TOP_WORK)/results/asap7/fcu_top/eco
+TOP_ECO_CORES ?= 6
+TOP_ECO_ORFS = $(TOP_BACK_ORFS) FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_CORES) HOLD_SLACK_MARGIN=10 SETUP_SLACK_MARGIN=10 \
+  'TYP_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(SLICE_LIB_TYP)'
+TOP_ECO_INPUTS = $(TOP_DIR)/eco.tcl flow/common/eco_route.tcl $(TOP_DIR)/fcu_top.sdc
+
+.PHONY: top-eco
+top-eco: top-eco-vt
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(TOP_ECO_RUN)/6_final.gds
+
+$(TOP_ECO_RUN)/6_0_source.odb: $(TOP_VT_RUN)/6_final.odb
+	mkdir -p $(TOP_ECO_RUN)
+	cp $(TOP_VT_RUN)/6_final.sdc $(TOP_ECO_RUN)/6_0_source.sdc
+	cp $(TOP_VT_RUN)/6_final.spef $(TOP_ECO_RUN)/6_0_source.spef
+	cp $(TOP_VT_RUN)/1_2_yosys.v $(TOP_ECO_RUN)/1_2_yosys.v
+	cp $(TOP_VT_RUN)/6_final.odb $@
+
+$(TOP_ECO_RUN)/6_0_eco_typ.odb: $(TOP_ECO_RUN)/6_0_source.odb $(TOP_ECO_INPUTS)
+	$(TOP_ECO_ORFS) run CORNERS=typ ECO_STEP=typ \
+	  RUN_SCRIPT=$(abspath $(TOP_DIR)/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco_typ
+
+$(TOP_ECO_RUN)/6_0_eco_slow.odb: $(TOP_ECO_RUN)/6_0_eco_typ.odb
+	$(TOP_ECO_ORFS) run CORNERS=slow ECO_STEP=slow \
+	  RUN_SCRIPT=$(abspath $(TOP_DIR)/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco_slow
+
+$(TOP_ECO_RUN)/6_1_fill.odb: $(TOP_ECO_RUN)/6_0_eco_slow.odb
+	$(TOP_ECO_ORFS) run CORNERS=fast ECO_STEP=fast \
+	  RUN_SCRIPT=$(abspath $(TOP_DIR)/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco_fast
+
+$(TOP_ECO_RUN)/6_final.gds: $(TOP_ECO_RUN)/6_1_fill.odb
+	$(TOP_ECO_ORFS) do-6_report do-gds
+	cp $(TOP_ECO_RUN)/6_1_fill.sdc $(TOP_ECO_RUN)/6_final.sdc

@@ -223,6 +223,13 @@ proc eco_route_hold {changed boxes layers} {
     # net's cell pins are disconnected until the routing is done.
     # The router's write-back destroys the wire of a special net too, so
     # the wire is detached from its net until then.
+    # Nets wired by hand at the top (L2 write and lookup) are dont_touch,
+    # which forbids disconnecting their pins, so the flag is lifted here
+    # and restored on release.
+    set dont_touch [$net isDoNotTouch]
+    if {$dont_touch} {
+      $net setDoNotTouch 0
+    }
     $net setSpecial
     set iterms [$net getITerms]
     foreach iterm $iterms {
@@ -249,7 +256,7 @@ proc eco_route_hold {changed boxes layers} {
       set xh [expr {max($xh, $rxh)}]
       set yh [expr {max($yh, $ryh)}]
     }
-    lappend held [list $net $iterms $wire [list $xl $yl $xh $yh]]
+    lappend held [list $net $iterms $wire [list $xl $yl $xh $yh] $dont_touch]
   }
   utl::info FLW 902 "[llength $held] nets held as fixed wiring with $patch_count patches, [dict size $changed] to route ($crossed of them cross a box)"
 
@@ -270,13 +277,16 @@ proc eco_route_hold {changed boxes layers} {
 # Held nets back to their own wires
 proc eco_route_release {held changed} {
   foreach entry $held {
-    lassign $entry net iterms wire bbox
+    lassign $entry net iterms wire bbox dont_touch
     foreach iterm $iterms {
       $iterm connect $net
     }
     $net destroySWires
     $net clearSpecial
     $wire attach $net
+    if {$dont_touch} {
+      $net setDoNotTouch 1
+    }
     if {[$net getWire] eq "NULL"} {
       utl::error FLW 903 "held net [$net getName] lost its wire"
     }

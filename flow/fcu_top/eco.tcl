@@ -1,14 +1,15 @@
 # ==========================================================================
-# eco.tcl : timing repair on the routed top, one corner a session
+# eco.tcl : timing and clock slew repair on the routed top, one corner a session
 # ==========================================================================
-# With both corners in one session, cfg_clk takes the slow corner's latency
+# With two corners in one session, cfg_clk takes the slow corner's latency
 # up to its divider at the fast corner too, so the flow reads hold into
 # cfg_clk registers up to 145 ps off sign-off. Here each session loads one
 # corner, as sign-off does:
-#   ECO_STEP slow  6_0_source.odb -> 6_0_eco_slow.odb: setup and hold at SS
+#   ECO_STEP typ   6_0_source.odb -> 6_0_eco_typ.odb: clock pin slew at TT
+#   ECO_STEP slow  6_0_eco_typ.odb -> 6_0_eco_slow.odb: setup and hold at SS
 #   ECO_STEP fast  6_0_eco_slow.odb -> 6_1_fill.odb: hold at FF, then the
-#                  changed nets of both steps are routed, all others held.
-# The cells and nets that a step changed are listed in eco_changed.tcl.
+#                  changed nets of all steps are routed, all others held.
+# The cells and nets that the steps changed are listed in eco_changed.tcl.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] .. common eco_route.tcl]
@@ -19,14 +20,25 @@ if {[llength $::env(CORNERS)] != 1 || $::env(CORNERS) ne $step} {
 }
 set list_file $::env(RESULTS_DIR)/eco_changed.tcl
 
-if {$step eq "slow"} {
-  load_design 6_0_source.odb 6_0_source.sdc
-  remove_fillers
-  set ::eco_changed_insts {}
-  set ::eco_changed_nets  {}
-} else {
-  load_design 6_0_eco_slow.odb 6_0_source.sdc
-  source $list_file
+switch $step {
+  typ {
+    load_design 6_0_source.odb 6_0_source.sdc
+    remove_fillers
+    set ::eco_changed_insts {}
+    set ::eco_changed_nets  {}
+    set ::eco_moved_insts   {}
+  }
+  slow {
+    load_design 6_0_eco_typ.odb 6_0_source.sdc
+    source $list_file
+  }
+  fast {
+    load_design 6_0_eco_slow.odb 6_0_source.sdc
+    source $list_file
+  }
+  default {
+    utl::error FLW 806 "unknown ECO step $step"
+  }
 }
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -39,6 +51,14 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # estimated from placement.
 estimate_parasitics -placement
 read_spef $::env(RESULTS_DIR)/6_0_source.spef
+# The extraction of a net that an earlier step changed is stale, so such
+# nets are estimated from placement again.
+foreach name $::eco_changed_nets {
+  set net [get_nets -quiet $name]
+  if {$net ne ""} {
+    est::estimate_parasitic_net $net
+  }
+}
 # The flow's written SDC carries the minimum delay from core_clk to cfg_clk
 # that stood in for the hold check with both corners loaded (cts_post.tcl).
 # With one corner loaded the hold check itself is right, so it goes.
@@ -66,6 +86,7 @@ report_checks -path_delay max -group_path_count 5 -format end
 # Repair
 # --------------------------------------------------------------------------
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 set old_masters [dict create]
 foreach inst [$block getInsts] {
   dict set old_masters [$inst getName] [[$inst getMaster] getName]
@@ -75,11 +96,111 @@ foreach net [$block getNets] {
   dict set old_fanouts [$net getName] [llength [$net getITerms]]
 }
 
-if {$step eq "slow"} {
+if {$step eq "typ"} {
+  # Sign-off holds every register clock pin to 60 ps at the typical
+  # corner. Run T4 left one pin at 62.4 ps: g_queue[7].u_queue.sub_last[11]
+  # sits 94 um west of its leaf buffer and the ten other sinks. The slow
+  # pins of a leaf net get a buffer at their centre, so that the long wire
+  # ends on a buffer input, whose slew is held only to the electrical limit.
+  set clock_slew_target 55.0
+  set clock_buffer      BUFx8_ASAP7_75t_L
+  proc pin_xy {pin} {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set slow_pins [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    sta::redirect_string_begin
+    report_slews $pin
+    set text [sta::redirect_string_end]
+    set slew 0.0
+    foreach {match early late} [regexp -all -inline {([0-9.]+):([0-9.]+)} $text] {
+      set slew [expr {max($slew, $late)}]
+    }
+    if {$slew > $clock_slew_target} {
+      dict lappend slow_pins [[$iterm getNet] getName] $pin
+      utl::info FLW 807 [format "%s %.1f ps at TT" [get_full_name $pin] $slew]
+    }
+  }
+  set index 0
+  dict for {net_name pins} $slow_pins {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [pin_xy $pin] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {double($sum_x) / [llength $pins] / $dbu}]
+    set y [expr {double($sum_y) / [llength $pins] / $dbu}]
+    insert_buffer -buffer_cell $clock_buffer -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_clkbuf_$index -net_name eco_clknet_$index
+    utl::info FLW 808 [format "%s: %d clock pins behind eco_clkbuf_%d at (%.1f, %.1f)" \
+      $net_name [llength $pins] $index $x $y]
+    incr index
+  }
+  utl::info FLW 809 "$index clock buffers inserted"
+} elseif {$step eq "slow"} {
+  # An input buffer that global placement pulled towards its logic leaves
+  # the long wire from the port on the port's weak driving cell. In run T4,
+  # cmd_valid's buffer sat 136 um from its port, and the port net took
+  # 105 ps at SS on the path to the command clock gate (setup -43.8 ps).
+  # The buffer of a failing path's input port goes next to the port.
+  set core_area [$block getCoreArea]
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    set pins [[$path_end path] pins]
+    set port [get_ports -quiet [get_full_name [lindex $pins end]]]
+    if {$port eq "" || [llength $pins] < 2} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin [lindex $pins end-1]]
+    set buffer [$iterm getInst]
+    set bterm [$block findBTerm [get_full_name $port]]
+    if {[lsearch -exact $::eco_moved_insts [$buffer getName]] >= 0 ||
+        ![string match BUF* [[$buffer getMaster] getName]] ||
+        [llength [[$iterm getNet] getITerms]] != 1} {
+      continue
+    }
+    set port_box [$bterm getBBox]
+    set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+    lassign [$buffer getLocation] x y
+    if {abs($x - $port_x) + abs($y - $port_y) < 20 * $dbu} {
+      continue
+    }
+    set width  [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    set new_x [expr {min(max($port_x, [$core_area xMin]), [$core_area xMax] - $width)}]
+    set new_y [expr {min(max($port_y - $height / 2, [$core_area yMin]), [$core_area yMax] - $height)}]
+    $buffer setLocation $new_x $new_y
+    foreach buffer_iterm [$buffer getITerms] {
+      set net [$buffer_iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        est::estimate_parasitic_net [get_nets [$net getName]]
+      }
+    }
+    lappend ::eco_moved_insts [$buffer getName]
+    utl::info FLW 810 [format "input buffer %s of %s moved from (%.1f, %.1f) to (%.1f, %.1f)" \
+      [$buffer getName] [get_full_name $port] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+      [expr {double($new_x) / $dbu}] [expr {double($new_y) / $dbu}]]
+  }
+  eco_figures slow_moved
+
+  # The SDC holds the slices' input pins to the cells' 320 ps, which their
+  # views do not carry. Run T4 reached them at up to 943 ps on the window
+  # and unit configuration nets, each one buffer driving six slices.
+  repair_design -slew_margin 10 -cap_margin 10
+  eco_figures slow_slew
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
 }
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -setup_margin $::env(SETUP_SLACK_MARGIN) -max_buffer_percent 10
+if {$step ne "typ"} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -setup_margin $::env(SETUP_SLACK_MARGIN) -max_buffer_percent 10
+}
 eco_figures ${step}_repaired
 
 # --------------------------------------------------------------------------
@@ -94,7 +215,7 @@ set changed {}
 set locked  {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $old_masters $name] ||
+  if {![dict exists $old_masters $name] || [lsearch -exact $::eco_moved_insts $name] >= 0 ||
       [flavourless [dict get $old_masters $name]] ne [flavourless [[$inst getMaster] getName]]} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
@@ -128,13 +249,14 @@ foreach net [$block getNets] {
 set ::eco_changed_insts [lsort -unique $::eco_changed_insts]
 set ::eco_changed_nets  [lsort -unique $::eco_changed_nets]
 
-if {$step eq "slow"} {
+if {$step ne "fast"} {
   set output [open $list_file w]
-  puts $output "# Generated by flow/fcu_top/eco.tcl (step slow): cells and nets it changed"
+  puts $output "# Generated by flow/fcu_top/eco.tcl (steps up to $step): cells and nets changed"
   puts $output [list set ::eco_changed_insts $::eco_changed_insts]
   puts $output [list set ::eco_changed_nets $::eco_changed_nets]
+  puts $output [list set ::eco_moved_insts $::eco_moved_insts]
   close $output
-  orfs_write_db $::env(RESULTS_DIR)/6_0_eco_slow.odb
+  orfs_write_db $::env(RESULTS_DIR)/6_0_eco_$step.odb
   exit
 }
 

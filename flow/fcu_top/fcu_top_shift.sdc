@@ -46,6 +46,10 @@ set_timing_derate -late  -net_delay  1.05
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# The slices' input pins are held to the cells' slew limit, as in the
+# functional mode.
+set_max_transition 320 [current_design]
+
 # --------------------------------------------------------------------------
 # Port budgets
 # --------------------------------------------------------------------------

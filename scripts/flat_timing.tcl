@@ -224,8 +224,48 @@ foreach {name value} [list SIGNOFF_MODE $mode SIGNOFF_CORNER $corner SIGNOFF_ROL
 }
 set ::clock_tree_built 1
 
+# The SDC counts port delays from the register nearest the mean clock
+# arrival. In the top's sign-off the slices are macros and none of their
+# registers counts; flat, the mean would take in every slice register and
+# move the ports by some 35 ps at FF. A run-time copy of the SDC names the
+# top register nearest the mean of the top's own registers instead.
+proc top_mean_arrival {clock_name} {
+  foreach clock [all_clocks] {
+    if {![$clock is_virtual]} { set_propagated_clock $clock }
+  }
+  set times {}
+  foreach pin [all_registers -clock_pins -clock $clock_name] {
+    if {[string match u_slice_* [get_full_name $pin]]} continue
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} continue
+    lappend times [list $pin [expr {($early + $late) / 2.0}]]
+  }
+  if {![llength $times]} {
+    fail "no top register has an arrival of $clock_name"
+    return [list -clock $clock_name]
+  }
+  set mean 0.0
+  foreach entry $times { set mean [expr {$mean + [lindex $entry 1]}] }
+  set mean [expr {$mean / [llength $times]}]
+  set best [lindex [lsort -real -index 1 [lmap entry $times {
+    list [lindex $entry 0] [expr {abs([lindex $entry 1] - $mean)}]
+  }]] 0 0]
+  puts [format "port delays of %s from %s (mean of %d top registers %.1f ps)" \
+    $clock_name [get_full_name $best] [llength $times] $mean]
+  return [list -clock $clock_name -reference_pin $best]
+}
+
 cd $root
-source [setting FLAT_SDC]
+set sdc_text [read [set handle [open [setting FLAT_SDC]]]][close $handle]
+set uses [regsub -all {\[at_mean_arrival } $sdc_text {[top_mean_arrival } sdc_text]
+if {$uses == 0} {
+  fail "[setting FLAT_SDC] sets no port delay from at_mean_arrival"
+}
+set handle [open $out/top_ports.sdc w]
+puts -nonewline $handle $sdc_text
+close $handle
+source $out/top_ports.sdc
 cd $out
 
 foreach clock [all_clocks] {

@@ -285,3 +285,39 @@ misses that the views hide:
 These are open (signoff/pending, flat_timing). The slice clock latency
 that the top's tree was balanced to (287 ps, from run S3, against 277 ps
 for run S5's port registers) accounts for part of the boundary figures.
+
+9 Probes of the boundary misses of section 8
+============================================
+
+Both boundary misses of section 8 were read path by path on the same
+databases (routed top of run T4, variant vt, and slice run S5).
+
+Setup at SS: the paths from cfg_window and cfg_unit reach the slices'
+input pins with up to 943 ps of slew. The slice's Liberty views give
+setup and hold as single values, not tables of the input slew, and no
+slew limit on the input pins, so neither the top's flow nor its sign-off
+saw these slews; flat timing sees them in the slice's first cells. A
+probe counted 93 slice input pins over 150 ps and about 30 over 320 ps,
+the cells' own limit, besides 450 ps on the output cpl_valid. The top's
+SDC now sets 320 ps on every pin of the design (commit 1f02c7c), so that
+the flow's repairs and sign-off's electrical check hold the slices'
+inputs to it. No top has been built with it yet.
+
+Hold at FF: the SDC counts each port delay from the register nearest the
+mean clock arrival (``at_mean_arrival``). In the top's own sign-off the
+slices are macros, so the mean is the top registers'. Flat, it took in
+every slice register, which moved the port references by about 35 ps at
+FF and made the lookup address misses. flat_timing.tcl now sources a
+run-time copy of the SDC in which the reference is the top register
+nearest the mean of the top's own registers (commit db91494), and fails
+if the SDC has no such port delay or the top has no register. Timed again
+in the functional mode at FF, the boundary hold misses fell from 510
+endpoints to 8, all from the slices' bist_fail outputs into the AXI read
+data register (-40.1 ps). The slice view's arc from core_clk to
+bist_fail[0] has a minimum of about 198 ps at FF, against about 195 ps
+flat, so the view is close, and the path should show in the top's own
+timing as well. Whether the top's timing ECO (run T5, hold repaired to a
+10 ps margin in the top's own timing) mends it was not measured, since
+run T5 did not finish (fcu_top_route.rst, section 8).
+
+The other settings and corners were not timed again after the change.

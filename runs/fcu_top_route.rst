@@ -304,3 +304,31 @@ record was not run on the top's layout. The DRC deck, run on its own
    PASS  drc          3 of 3 items passed, 5184 s
          note: the deck ran on 223 of the die's 1113 windows; --seed draws others
          note: 322301 markers lie in 17 rules that stock blocks break too, and are not judged
+
+8 Run T5: timing ECO with routing, cut off
+==========================================
+
+Run T5 is ``make top-eco`` (flow/fcu_top/eco.tcl, variant eco) on the
+threshold-swapped top of run T4, with the views of slice run S7, on 6
+threads. It repairs in three sessions of one corner each, because with
+two corners loaded cfg_clk's latency mixes them, and then routes only the
+nets that it changed (flow/common/eco_route.tcl, as in the slice's runs
+S6 and S7). Its figures below are the ECO's own: routed extraction for
+unchanged nets and placement estimates for the changed ones.
+
+- TT: the one register clock pin over 55 ps (g_queue[7].u_queue.sub_last[11],
+  94 um from its leaf buffer) got a BUFx8 at the centre of the slow pins.
+- SS: the input buffer of cmd_valid stood at x = 136.5 um, far from its
+  port; it was moved next to the port (x = 0.1 um). repair_design with
+  10% slew and capacitance margins then took setup from -43.8 to +6.2 ps,
+  and repair_timing to +17.5 ps, with hold from -103.4 to +10.3 ps, in
+  156 new or resized cells.
+- FF: hold repair to +10.2 ps.
+
+The L2 write and lookup nets are dont_touch, and holding them as fixed
+wiring first stopped the run (ODB-1105); the flag is now lifted while a
+net is held and set again on release. Detailed routing of the changed
+nets had started when the build machine was shut down, and its database
+was lost with the build folder, so run T5 has no routed figure and the
+top's sign-off stays that of run T4 (section 6). ``make top-eco`` and
+``make signoff`` now take this variant as the final top.

@@ -122,7 +122,7 @@ foreach inst $trunk_buffers {
   } elseif {$to_north <= $to_west} {
     set y [expr {$cluster_yh + ($step - 1) * $row_height}]
   } else {
-    set x [expr {$cluster_xl - [$box dx] - $step * $row_height}]
+    set x [expr {$cluster_xl - [$box getDX] - $step * $row_height}]
   }
   $inst setLocation $x $y
   incr turn

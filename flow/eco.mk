@@ -79,6 +79,21 @@ $(ECO_REPORTS)/eco_figures.txt: $(ECO_RUN)/6_0_source.odb $(ECO_RUN)/6_final.gds
 	cat $@
 
 # --------------------------------------------------------------------------
+# Second pass: variant 'eco2' from the routed variant 'eco'
+# --------------------------------------------------------------------------
+# The first pass's new clock buffers can leave a few clock pins on a
+# branch whose buffers stand far from them. The same script and rules run
+# once more on its routed result, on 4 threads (run S8).
+ECO2_RUN     = $(SLICE_WORK)/results/asap7/fcu_slice/eco2
+ECO2_REPORTS = $(SLICE_WORK)/reports/asap7/fcu_slice/eco2
+ECO2_SETTINGS = ECO_VARIANT=eco2 ECO_SOURCE=$(ECO_RUN)/6_final.odb ECO_CORES=4
+
+.PHONY: slice-eco2
+slice-eco2: slice-eco
+	$(MAKE) --no-print-directory -f $(SLICE_MAKEFILE) $(ECO2_SETTINGS) \
+	  $(ECO2_RUN)/fcu_slice.lef $(ECO2_REPORTS)/eco_figures.txt
+
+# --------------------------------------------------------------------------
 # Threshold-swap ECO: the last few misses, without new routing
 # --------------------------------------------------------------------------
 # A swap between flavours keeps the footprint, so the routed database only

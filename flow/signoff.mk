@@ -3,16 +3,16 @@
 # ==========================================================================
 
 # The final slice is the routed base run after its threshold-swap ECO
-# (make slice-eco-vt) and its routed ECO of new cells and changed nets
-# (make slice-eco). Its views are copied to one folder, which the top's
-# flow, the top's sign-off and the project's scripts read. The final top
-# is the routed variant 'route' after its threshold-swap ECO (make
-# top-eco-vt), in the variant 'vt'. The top's routed ECO (make top-eco) is
-# not yet in this chain.
-SLICE_FINAL_RUN   = $(ECO_RUN)
+# (make slice-eco-vt) and its two routed ECOs of new cells and changed
+# nets (make slice-eco, make slice-eco2). Its views are copied to one
+# folder, which the top's flow, the top's sign-off and the project's
+# scripts read. The final top is the routed variant 'route' after its
+# threshold-swap ECO (make top-eco-vt) and its routed timing ECO (make
+# top-eco), in the variant 'eco'.
+SLICE_FINAL_RUN   = $(ECO2_RUN)
 SLICE_VIEWS_FINAL = $(abspath build/slice_views)
 TOP_FINAL_VARIANT = route
-TOP_FINAL_RUN     = $(TOP_VT_RUN)
+TOP_FINAL_RUN     = $(TOP_ECO_RUN)
 SIGNOFF_LOG       = build/signoff_make
 
 SLICE_PUBLISHED = fcu_slice.lef fcu_slice_slow.lib fcu_slice_typ.lib fcu_slice_fast.lib \
@@ -24,7 +24,7 @@ TOP_FINAL = TOP_VARIANT=$(TOP_FINAL_VARIANT) SLICE_VIEWS=$(SLICE_VIEWS_FINAL)
 # Slice views for the top
 # --------------------------------------------------------------------------
 .PHONY: slice-publish
-slice-publish: slice-eco
+slice-publish: slice-eco2
 	@mkdir -p $(SLICE_VIEWS_FINAL)
 	cp $(addprefix $(SLICE_FINAL_RUN)/,$(SLICE_PUBLISHED)) $(SLICE_VIEWS_FINAL)/
 	cp $(SLICE_RUN)/1_2_yosys.v $(SLICE_RUN)/2_floorplan.odb $(SLICE_VIEWS_FINAL)/
@@ -43,7 +43,7 @@ signoff_step = { $(2); } > $(SIGNOFF_LOG)/$(1).log 2>&1; \
 signoff: sram-views
 	@rm -rf $(SIGNOFF_LOG) && mkdir -p $(SIGNOFF_LOG)
 	$(MAKE) --no-print-directory slice-publish
-	$(MAKE) --no-print-directory $(TOP_FINAL) top-eco-vt
+	$(MAKE) --no-print-directory $(TOP_FINAL) top-eco
 	@$(call signoff_step,fcu_slice,signoff run signoff/fcu_slice.toml -j $(SIGNOFF_JOBS))
 	@$(call signoff_step,fcu_top,signoff run signoff/fcu_top.toml -j $(SIGNOFF_JOBS))
 	@$(call signoff_step,flat_timing,$(MAKE) --no-print-directory flat-timing)

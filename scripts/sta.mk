@@ -4,7 +4,7 @@
 
 FLAT_OUT          ?= build/flat_timing
 FLAT_SLICE_DIR    ?= build/slice_views
-FLAT_TOP_DIR      ?= build/orfs/results/asap7/fcu_top/vt
+FLAT_TOP_DIR      ?= build/orfs/results/asap7/fcu_top/eco
 FLAT_SLICE_REPORT ?= build/signoff/fcu_slice/report.json
 FLAT_TOP_REPORT   ?= build/signoff/fcu_top/report.json
 FLAT_JOBS         ?= 2
@@ -44,4 +44,8 @@ flat-timing-faults:
 	   --modes func --corners SS --out $(FLAT_FAULT_LOG)/cut_clock > $(FLAT_FAULT_LOG)/cut_clock.log 2>&1; then \
 	  echo "flat_timing passed with the clock of one copy cut"; exit 1; fi
 	@grep -m 1 '^FAIL: check_setup' $(FLAT_FAULT_LOG)/cut_clock.log
+	@if scripts/flat_timing $(FLAT_INPUTS) --fault plain_ports --jobs 1 --threads 2 \
+	   --modes func --corners FF --out $(FLAT_FAULT_LOG)/plain_ports > $(FLAT_FAULT_LOG)/plain_ports.log 2>&1; then \
+	  echo "flat_timing passed with port delays that name no reference register"; exit 1; fi
+	@grep -m 1 '^FAIL: .*sets no port delay from at_mean_arrival' $(FLAT_FAULT_LOG)/plain_ports.log
 	@echo "every fault was caught"

@@ -33,6 +33,15 @@ name = "fakeram_256x64"
 lib  = "build/views/fakeram_256x64_nopower.lib"
 
 # --------------------------------------------------------------------------
+# Benches
+# --------------------------------------------------------------------------
+
+# The top ANDs the slice's idle with the tracker's own, so a bare slice is run
+[[extra_bench]]
+top   = "fcu_slice_tb"
+files = ["tb/fcu_tb_pkg.sv", "tb/fcu_slice_tb.sv"]
+
+# --------------------------------------------------------------------------
 # Port budgets
 # --------------------------------------------------------------------------
 # The slice's L2 write and lookup pins lie within 30 um of their die-edge

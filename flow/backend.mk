@@ -58,7 +58,7 @@ slice-signoff: slice-views
 slice_setting = $$($(SLICE_BACK_ORFS) print-$(1) | sed -n 's/^$(1): //p')
 
 slice-route-record:
-	klayout -zz -r $(SLICE_DIR)/route_png.py -rd design=$(SLICE_RUN)/6_final.def \
+	klayout -zz -r $(SLICE_DIR)/route_png.py -rd design=$(SLICE_FINAL_RUN)/6_final.def \
 	  -rd lefs="$(call slice_setting,TECH_LEF) $(call slice_setting,SC_LEF) $(call slice_setting,ADDITIONAL_LEFS)" \
 	  -rd png=runs/fcu_slice_route.png
 

@@ -198,9 +198,15 @@ utl::info FLW 704 "[dict size $changed_nets] nets changed by the repair"
 # --------------------------------------------------------------------------
 # Routing of the changed nets only
 # --------------------------------------------------------------------------
-set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-  -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1]
-set routed [eco_route_changed $changed_nets $changed $route_args]
+# A pass that changed nothing keeps the routing as it is, since the
+# router stops on an empty guide list (DRT-0626).
+if {[dict size $changed_nets] == 0 && [llength $changed] == 0} {
+  set routed 0
+} else {
+  set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+    -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1]
+  set routed [eco_route_changed $changed_nets $changed $route_args]
+}
 utl::info FLW 705 "$routed nets routed again"
 
 if {![design_is_routed]} {

@@ -5,15 +5,15 @@ fcu_slice,bench_sweep_tiles_per_cycle,64
 fcu_slice,bench_virus_end_ns,1636.42
 fcu_slice,bench_virus_start_ns,1211.62
 fcu_slice,bench_virus_write_accept_rate,0.5314
-fcu_slice,cell_area_um2,3392.15
+fcu_slice,cell_area_um2,3411.34
 fcu_slice,core_area_um2,11162.4
 fcu_slice,die_area_um2,11630.2
 fcu_slice,excepted_endpoints,0
 fcu_slice,exceptions,2
-fcu_slice,hold_slack_ns,0.000978
+fcu_slice,hold_slack_ns,0.012073
 fcu_slice,period_ns,0.943
-fcu_slice,power_mw,20.0749
-fcu_slice,setup_slack_ns,0.006103
-fcu_slice,synth_cells,24873
+fcu_slice,power_mw,19.7137
+fcu_slice,setup_slack_ns,0.019732
+fcu_slice,synth_cells,25151
 fcu_slice,timed_endpoints,11884
-fcu_slice,wire_length_um,192666
+fcu_slice,wire_length_um,181444

@@ -28,6 +28,12 @@ T3     fcu_top    global route   -162.5 ps   -695 ps    -14.1 ps   0         n/a
 S6     fcu_slice  sign-off       +11.2 ps    0          +5.7 ps    0         138    3,403 um2    fcu_slice_s6
 T4     fcu_top    sign-off, no   -43.8 ps    -93 ps     -103.4 ps  0         0      1,359 um2    fcu_top_route
                   DRC deck                              (at SS)
+S7     fcu_slice  sign-off       +8.7 ps     0          +4.0 ps    0         0      3,403 um2    fcu_slice_s7
+T5     fcu_top    ECO, cut off   +17.5 ps    not read   +10.3 ps   n/a       n/a    not read     fcu_top_route
+                  in routing     (estimate)             (estimate)
+S8     fcu_slice  ECO, cut off   not read    not read   not read   n/a       n/a    not read     fcu_slice_s7
+S9     fcu_slice  sign-off       +19.7 ps    0          +12.1 ps   0         0      3,411 um2    fcu_slice_s7
+T6     fcu_top    global route   -164.2 ps   not read   +15.0 ps   0         n/a    1,383 um2    this table
 =====  =========  =============  ==========  =========  =========  ========  =====  ===========  ===============
 
 Run S1 had SB_DEPTH 16, and run S2 and later have 12. Run T1 placed the top
@@ -110,3 +116,27 @@ Run T4 is the detailed routing of run T3's global route, on 8 threads in
 the GDS with the slice of run S5 merged in followed, then a threshold-swap
 ECO in one-corner sessions (make top-eco-vt, variant vt). Its slack is
 sign-off's, at SS, for the functional mode; the record has the rest.
+
+Run S7 ran the routed ECO on run S5 with the held wires' patch rectangles
+copied, and routed with no violation; its sign-off failed only the
+clock-pin slew of two registers left behind far ECO clock buffers. Run S8,
+a second pass of the same ECO on run S7, and run T5, the top's timing ECO
+on run T4 with the views of run S7, were cut off when the build machine
+was shut down, and the build folder was lost with every database of runs
+S5 to S8 and T4 to T5.
+
+Run S9 rebuilt the slice from the committed files on the new machine
+(make slice-publish), whose tools give a different clock tree from run
+S5's. Its sign-off ended SIGNOFF PASS. Run T6 took the top from synthesis
+against run S9's views, with the SDC's new 320 ps slew limit on every
+pin, through global routing (make top-route, variant route, 4 threads).
+Timed one corner a session on the global route, its worst setup
+endpoints at SS are the scan inputs of slices 7 and 3 (-164.2 ps), which
+sign-off times only in the shift mode at the scan clock, and the worst
+functional endpoint is the command clock gate's enable (+2.9 ps; -43.8 ps
+in run T4). Hold is +18.0 ps at SS and +15.0 ps at FF, read with the
+flow's minimum delay in place of the hold check into cfg_clk, so not as
+sign-off reads it. Four slice input pins still exceed 320 ps at SS
+(cfg_window[5] of slices 3 and 7 at 456.9 ps, and two scan inputs).
+Detailed routing was started and had not ended when this table was
+written.

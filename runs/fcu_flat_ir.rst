@@ -301,3 +301,29 @@ The drop is that of section 6 to the hundredth of a percent: the routed
 top draws 1.896 mW against 2.078 mW placed, and the worst points lie in
 the slices. runs/fcu_ir_map.png is now this run's map. What section 7
 lists as estimated still holds, but for the top being placed.
+
+9 Run on the slice of run S9 and the placed top of run T6
+==========================================================
+
+The databases of runs S5 and T4 were lost with the old build machine.
+``make flat-ir IR_SLICE=build/slice_views
+IR_TOP_ODB=build/orfs/results/asap7/fcu_top/route/3_place.odb`` solved
+the die again with the signed-off slice of run S9 (its sign-off's virus
+activity) in all eight copies and the top of run T6, placed against run
+S9's views. The top's grid is complete from the floorplan on, so only the
+top's cell power (1.27 mW, from placement) differs from a routed top's.
+
+.. code-block:: text
+
+   load: slice 19.635 mW (14.000 mW in 4 SRAMs), top cells 1.269 mW, 8 slice copies,
+         total 158.350 mW, scaled by 1.25
+   VDD  worst drop        10.13 mV   1.61 %  at (522.85, 196.43) um M4 in u_slice_3
+   VDD  at slice pins      8.86 mV   1.41 %
+   VSS  worst drop         8.78 mV   1.39 %  at (522.66, 12.40) um M4 in u_slice_7
+   VSS  at slice pins      7.43 mV   1.18 %
+   FLAT IR PASS: worst of VDD, VSS against 3 % at 1.25 times the load
+
+As before, the worst drop of each rail lies at the SRAM pins of the bank
+nearest a die corner in the slices of the east column, where the bumps
+are furthest apart. runs/fcu_ir_map.png is now the map of this run, with
+its five hot spots a rail marked.

@@ -38,8 +38,9 @@ slice-publish` (run S9: the base run, the threshold-swap ECO and both
 routed ECOs), on the tool versions of the new machine, whose clock tree
 came out faster and with less clock-pin slew than run S5's. The top has
 not been rebuilt against run S9's views. Its figures below are those of
-run T4 as its records give them, and the flat IR and flat timing figures
-rest on runs T4 and S5. The top's timing ECO (run T5) reached positive
+run T4 as its records give them, and the flat timing figures rest on
+runs T4 and S5. The flat IR was solved again on the slice of run S9 and
+the top of run T6, placed against run S9's views (runs/fcu_ir_map.png). The top's timing ECO (run T5) reached positive
 setup and hold on its own estimates but was cut off in routing. The RTL
 is frozen at commit aafea59, which after 6ff5ef8 only arms the slice
 assertions after the first reset.
@@ -49,7 +50,7 @@ run log (runs/runs.rst).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| static IR, whole die, 1.25 x virus load | at most 3% per rail | VDD 1.61%, VSS 1.69% | flat IR on S5 and routed T4, 0aaa5cd |
+| static IR, whole die, 1.25 x virus load | at most 3% per rail | VDD 1.61%, VSS 1.39% (1.61% and 1.69% on S5 and routed T4, 0aaa5cd) | flat IR on S9 and placed T6, 74aee49 |
 | static IR, top level (slices as macros), virus load | at most 1.6% per rail | VDD 0.76%, VSS 0.75% | sign-off T4, 0aaa5cd |
 | static IR, slice, virus load | at most 0.8% per rail | VDD 0.27%, VSS 0.28% | sign-off S9, a2bd8dc |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | sign-off S9, a2bd8dc |

@@ -323,7 +323,6 @@ top's cell power (1.27 mW, from placement) differs from a routed top's.
    VSS  at slice pins      7.43 mV   1.18 %
    FLAT IR PASS: worst of VDD, VSS against 3 % at 1.25 times the load
 
-As before, the worst drop of each rail lies at the SRAM pins of the bank
-nearest a die corner in the slices of the east column, where the bumps
-are furthest apart. runs/fcu_ir_map.png is now the map of this run, with
+The worst drop of each rail lies at the die's east edge, at SRAM pins,
+in u_slice_3 for VDD and in u_slice_7 for VSS. runs/fcu_ir_map.png is now the map of this run, with
 its five hot spots a rail marked.

@@ -109,7 +109,7 @@ fail on a bad input. Open:
 - the top's clock tree takes the slice's clock latency (287 ps) from
   run S3 by hand, where the views of a later slice give their own;
 - `make signoff` from a clean checkout: the slice's part ran end to end
-  in run S9 (about 3 hours 40 minutes); the top's part has not run.
+  in run S9 (about three and a half hours); the top's part has not run.
 
 `signoff/pending` lists the open items and two locked limits that differ
 from the statement of work (the planned cell counts).

@@ -138,5 +138,7 @@ in run T4). Hold is +18.0 ps at SS and +15.0 ps at FF, read with the
 flow's minimum delay in place of the hold check into cfg_clk, so not as
 sign-off reads it. Four slice input pins still exceed 320 ps at SS
 (cfg_window[5] of slices 3 and 7 at 456.9 ps, and two scan inputs).
-Detailed routing was started and had not ended when this table was
-written.
+On its global route, the top's floorplan and bump checks passed, the scan
+shift passed all 18 chains with the slice netlist of run S9 in each copy,
+and the Vt share read 7.5% SLVT in the top's cells. Detailed routing was
+started and had not ended when this table was written.

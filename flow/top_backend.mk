@@ -60,7 +60,7 @@ top-signoff: top-final
 top_back_setting = $$($(TOP_BACK_ORFS) print-$(1) | sed -n 's/^$(1): //p')
 
 top-route-record:
-	klayout -zz -r $(TOP_DIR)/route_png.py -rd design=$(TOP_RUN)/6_final.def \
+	klayout -zz -r $(TOP_DIR)/route_png.py -rd design=$(TOP_FINAL_RUN)/6_final.def \
 	  -rd lefs="$(call top_back_setting,TECH_LEF) $(call top_back_setting,SC_LEF) $(call top_back_setting,ADDITIONAL_LEFS)" \
 	  -rd png=runs/fcu_top_route.png
 
@@ -136,3 +136,43 @@ $(TOP_ECO_RUN)/6_1_fill.odb: $(TOP_ECO_RUN)/6_0_eco_slow.odb
 $(TOP_ECO_RUN)/6_final.gds: $(TOP_ECO_RUN)/6_1_fill.odb
 	$(TOP_ECO_ORFS) do-6_report do-gds
 	cp $(TOP_ECO_RUN)/6_1_fill.sdc $(TOP_ECO_RUN)/6_final.sdc
+
+# --------------------------------------------------------------------------
+# Second pass of the timing ECO: variant 'eco2' from the routed variant 'eco'
+# --------------------------------------------------------------------------
+# The first pass routes its changed nets again, and held nets whose M1 or
+# M2 wiring crosses a new cell with them. In run T6 one of those was a
+# clock leaf net, whose new route raised one register's clock pin from
+# 52.8 to 66.6 ps at TT; two hold endpoints into cfg_clk scan inputs also
+# read 3.5 ps short once routed. The same script, run again on the routed
+# result, reads both from the new extraction. Pinned to four threads.
+TOP_ECO2_RUN  = $(TOP_WORK)/results/asap7/fcu_top/eco2
+TOP_ECO2_ORFS = $(TOP_BACK_ORFS) FLOW_VARIANT=eco2 NUM_CORES=4 HOLD_SLACK_MARGIN=10 SETUP_SLACK_MARGIN=10 \
+  'TYP_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(SLICE_LIB_TYP)'
+
+.PHONY: top-eco2
+top-eco2: top-eco
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(TOP_ECO2_RUN)/6_final.gds
+
+$(TOP_ECO2_RUN)/6_0_source.odb: $(TOP_ECO_RUN)/6_final.odb
+	mkdir -p $(TOP_ECO2_RUN)
+	cp $(TOP_ECO_RUN)/6_final.sdc $(TOP_ECO2_RUN)/6_0_source.sdc
+	cp $(TOP_ECO_RUN)/6_final.spef $(TOP_ECO2_RUN)/6_0_source.spef
+	cp $(TOP_ECO_RUN)/1_2_yosys.v $(TOP_ECO2_RUN)/1_2_yosys.v
+	cp $(TOP_ECO_RUN)/6_final.odb $@
+
+$(TOP_ECO2_RUN)/6_0_eco_typ.odb: $(TOP_ECO2_RUN)/6_0_source.odb $(TOP_ECO_INPUTS)
+	$(TOP_ECO2_ORFS) run CORNERS=typ ECO_STEP=typ \
+	  RUN_SCRIPT=$(abspath $(TOP_DIR)/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco_typ
+
+$(TOP_ECO2_RUN)/6_0_eco_slow.odb: $(TOP_ECO2_RUN)/6_0_eco_typ.odb
+	$(TOP_ECO2_ORFS) run CORNERS=slow ECO_STEP=slow \
+	  RUN_SCRIPT=$(abspath $(TOP_DIR)/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco_slow
+
+$(TOP_ECO2_RUN)/6_1_fill.odb: $(TOP_ECO2_RUN)/6_0_eco_slow.odb
+	$(TOP_ECO2_ORFS) run CORNERS=fast ECO_STEP=fast \
+	  RUN_SCRIPT=$(abspath $(TOP_DIR)/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco_fast
+
+$(TOP_ECO2_RUN)/6_final.gds: $(TOP_ECO2_RUN)/6_1_fill.odb
+	$(TOP_ECO2_ORFS) do-6_report do-gds
+	cp $(TOP_ECO2_RUN)/6_1_fill.sdc $(TOP_ECO2_RUN)/6_final.sdc

@@ -326,3 +326,26 @@ top's cell power (1.27 mW, from placement) differs from a routed top's.
 The worst drop of each rail lies at the die's east edge, at SRAM pins,
 in u_slice_3 for VDD and in u_slice_7 for VSS. runs/fcu_ir_map.png is now the map of this run, with
 its five hot spots a rail marked.
+
+10 Run on the slice of run S9 and the routed top of run T6
+==========================================================
+
+``make flat-ir flat-ir-record IR_SLICE=build/slice_views
+IR_TOP_ODB=build/orfs/results/asap7/fcu_top/eco2/6_final.odb
+IR_TOP_SPEF=build/orfs/results/asap7/fcu_top/eco2/6_final.spef`` solved
+the die with the slice of run S9 in all eight copies and the routed top
+of run T6 after both passes of its timing ECO (variant eco2), with the
+top's own extraction and the activity of sign-off's power check on that
+top (commit 5bf6186).
+
+.. code-block:: text
+
+   load: slice 19.635 mW (14.000 mW in 4 SRAMs), top cells 1.854 mW, 8 slice copies,
+         total 158.935 mW, scaled by 1.25
+   VDD  worst drop        10.12 mV   1.61 %  at (522.85, 196.43) um M4 in u_slice_3
+   VSS  worst drop         8.78 mV   1.39 %  at (522.66, 12.40) um M4 in u_slice_7
+   FLAT IR PASS: worst of VDD, VSS against 3 % at 1.25 times the load (56 s)
+
+The routed top draws 1.85 mW against 1.27 mW placed, and the worst drops
+stay where section 9 found them, at SRAM pins on the die's east edge.
+runs/fcu_ir_map.png is now this run's map.

@@ -332,3 +332,87 @@ nets had started when the build machine was shut down, and its database
 was lost with the build folder, so run T5 has no routed figure and the
 top's sign-off stays that of run T4 (section 6). ``make top-eco`` and
 ``make signoff`` now take this variant as the final top.
+
+9 Run T6: the top against slice run S9, to sign-off
+===================================================
+
+Run T6 took the top from synthesis against the views of slice run S9
+(build/slice_views, published by ``make slice-publish``), with the SDC's
+320 ps slew limit on every pin, through ``make top-route`` (variant route,
+4 threads) to global routing, then detailed routing from its global route
+on 8 threads, then ``make top-eco`` (fill, extraction, GDS, the
+threshold-swap ECO and the first pass of the routed timing ECO) and
+``make top-eco2`` (the second pass). Its figures are at commit 780cd22 for
+the stages up to the first ECO pass and at commit 5bf6186 for the second.
+
+===========================  ========  =========  =========  ========  ========  ======  ======
+stage                        runtime   setup WNS  setup TNS  hold WNS  overflow  DRC     cells
+===========================  ========  =========  =========  ========  ========  ======  ======
+clock tree, before repair              -151.6 ps  -1,281 ps  -78.1 ps                    7,626
+clock tree, repaired                   -114.9 ps  -574 ps    +15.0 ps                    9,319
+global route, repaired       35 min    -164.8 ps  -472 ps    +15.0 ps  0                 9,405
+detailed route, 13 passes    76 min                                              0
+final report                                                                             9,405
+===========================  ========  =========  =========  ========  ========  ======  ======
+
+These are the flow's FIGURES lines, with both corners in one session, so
+setup includes the scan inputs into the slices (which sign-off times in
+the shift mode only) and hold into cfg_clk is read with the flow's minimum
+delay. Detailed routing left 2,414, 420, 396, 104, 96, 86, 86, 33, 29, 29,
+26, 26 and 0 violations after its passes, in 76 minutes on 8 threads (run
+T4: 3 hours 5 minutes from 3,533 after the first pass).
+
+The threshold-swap ECO (variant vt) read setup +19.8 ps and hold
+-101.6 ps at SS, and hold -52.8 ps at FF, each corner in a session of its
+own, and made one swap. The first pass of the timing ECO (variant eco,
+6 threads) then logged:
+
+.. code-block:: text
+
+   FIGURES eco_typ_before setup_wns    83.6  setup_tns       0.0  hold_wns  -70.3  hold_tns -1046.5
+   [INFO FLW-0809] 0 clock buffers inserted
+   FIGURES eco_slow_before setup_wns    19.8  setup_tns       0.0  hold_wns -101.6  hold_tns -1863.8
+   [INFO RSZ-0034] Found 6 slew violations.
+   [INFO RSZ-0038] Inserted 6 buffers in 6 nets.
+   [INFO RSZ-0046] Found 54 endpoints with hold violations.
+   FIGURES eco_slow_repaired setup_wns    19.8  setup_tns       0.0  hold_wns   10.4  hold_tns     0.0
+   FIGURES eco_fast_before setup_wns   123.1  setup_tns       0.0  hold_wns    3.6  hold_tns     0.0
+   FIGURES eco_fast_repaired setup_wns   123.1  setup_tns       0.0  hold_wns   10.3  hold_tns     0.0
+   [INFO FLW-0803] 107 cells and 160 nets changed in both steps
+   [INFO FLW-0804] 474 nets routed again
+
+Its routing ended with no violation. The six slew buffers serve the slice
+input pins over 320 ps (cfg_window[5] of slices 3 and 7 read 456.9 ps at
+global routing). The sign-off of this pass (commit 780cd22, every check,
+12 threads, 47 minutes) ended SIGNOFF OPEN with 27 checks passed:
+
+- slack: hold -3.5 ps at SS in both modes on 2 of 4,071 endpoints,
+  u_intake.command[53] into the scan input of u_regs.write_address[9], a
+  cfg_clk register; the ECO's own estimate of that net was 14 ps better;
+- clocks: u_regs.busy_seen's clock pin at 66.6 ps at TT, against 60. Its
+  leaf net (19 sinks, the farthest 80 um from the buffer) crossed a new
+  hold buffer on M1 or M2, so the ECO routed it again; its wire grew from
+  18.7 to 20.3 fF and the pin's slew from 52.8 to 66.6 ps;
+- drc passed on 223 of 1,113 windows (2,842 s), mutants 30 of 30 and
+  20 of 20, power 159.6 mW on the virus window.
+
+The second pass (variant eco2, ``make top-eco2``, 4 threads, 18 minutes)
+runs the same script on that routed result and its extraction:
+
+.. code-block:: text
+
+   [INFO FLW-0807] u_regs.bist_refused$_SDFFE_PP0P_/CLK 55.9 ps at TT
+   [INFO FLW-0807] u_regs.busy_seen$_SDFFE_PP0P_/CLK 66.6 ps at TT
+   [INFO FLW-0808] clknet_leaf_14_core_clk_regs: 2 clock pins behind eco_clkbuf_0 at (90.4, 105.3)
+   FIGURES eco_slow_before setup_wns    25.6  setup_tns       0.0  hold_wns   -3.5  hold_tns    -5.0
+   FIGURES eco_slow_repaired setup_wns    25.6  setup_tns       0.0  hold_wns   10.4  hold_tns     0.0
+   FIGURES eco_fast_before setup_wns   126.7  setup_tns       0.0  hold_wns    2.4  hold_tns     0.0
+   FIGURES eco_fast_repaired setup_wns   126.7  setup_tns       0.0  hold_wns   10.2  hold_tns     0.0
+   [INFO FLW-0803] 16 cells and 32 nets changed in both steps
+   [INFO FLW-0804] 99 nets routed again
+
+Routing again ended with no violation. A probe of the routed result at TT
+(all 1,487 top register clock pins, report_slews with the new extraction)
+read 36.8 ps at worst. The final report reads 9,528 cells and 1,393.9 um2;
+its hold figure at FF (-186.2 ps) is the two-corner session's reading of
+cfg_clk, not sign-off's.

@@ -23,15 +23,15 @@ fcu_top,bench_sweep_tiles_per_cycle,64
 fcu_top,bench_virus_end_ns,1636.42
 fcu_top,bench_virus_start_ns,1211.62
 fcu_top,bench_virus_write_accept_rate,0.5314
-fcu_top,cell_area_um2,1392.4
+fcu_top,cell_area_um2,1393.92
 fcu_top,core_area_um2,107579
 fcu_top,die_area_um2,109856
 fcu_top,excepted_endpoints,18
 fcu_top,exceptions,3
-fcu_top,hold_slack_ns,-0.00346
+fcu_top,hold_slack_ns,0.007177
 fcu_top,period_ns,0.943
-fcu_top,power_mw,159.561
-fcu_top,setup_slack_ns,0.029196
+fcu_top,power_mw,159.566
+fcu_top,setup_slack_ns,0.028618
 fcu_top,synth_cells,6646
 fcu_top,timed_endpoints,8358
-fcu_top,wire_length_um,119364
+fcu_top,wire_length_um,119400

@@ -3,7 +3,8 @@
 # ==========================================================================
 
 # The later stages read config_backend.mk, which includes config.mk. They
-# run in the work area and variant of top.mk, on the same four threads.
+# run in the work area and variant of top.mk, on the same four threads but
+# for detailed routing (TOP_DRT_CORES).
 SLICE_GDS ?= $(SLICE_VIEWS)/6_final.gds
 
 TOP_BACK_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
@@ -42,8 +43,13 @@ top-cts: top-back-stamps
 	$(TOP_ORFS) place
 	$(TOP_BACK_ORFS) cts
 
+# Global routing keeps the four threads of the stages before it. Detailed
+# routing, most of a top's run time, takes eight (run T6: 76 minutes).
+TOP_DRT_CORES ?= 8
+
 top-route: top-cts
-	$(TOP_BACK_ORFS) route
+	$(TOP_BACK_ORFS) grt
+	$(TOP_BACK_ORFS) NUM_CORES=$(TOP_DRT_CORES) route
 
 top-final: top-route
 	$(TOP_BACK_ORFS) finish

@@ -321,3 +321,41 @@ timing as well. Whether the top's timing ECO (run T5, hold repaired to a
 run T5 did not finish (fcu_top_route.rst, section 8).
 
 The other settings and corners were not timed again after the change.
+
+10 Run on the routed top of run T6 and slice run S9
+===================================================
+
+``make flat-timing FLAT_JOBS=3`` (commit 7c49279) timed the routed top of
+run T6 after both passes of its timing ECO (variant eco2, its netlist and
+SPEF) with the netlist and SPEF of slice run S9 in all eight copies, in
+six sessions of one mode and corner each, against both levels' own
+sign-off reports.
+
+.. code-block:: text
+
+   mode   corner check   slice own  slice flat  top own  top flat
+   func   SS     setup        19.7        21.1     28.6      10.5
+   func   SS     hold         32.9        34.3     11.0      11.0
+   func   TT     setup       193.3       254.0     86.1      96.0
+   func   TT     hold         21.4        21.8     11.0      11.0
+   func   FF     setup       251.1       366.5    126.7     133.8
+   func   FF     hold         12.1        12.5      7.2       7.2
+   shift  SS     setup      9076.7      9078.1   4362.3    4270.8
+   shift  SS     hold         32.9        34.3     11.0      11.0
+   shift  FF     hold         12.1        12.5      7.2       7.2
+   FLAT_TIMING PASS
+
+No endpoint misses in any session. Across the slice boundary the worst
+setup is +31.3 ps at SS (the core reset into the slices' l2w_ready, and
+cfg_unit into unit_q) and the worst hold +12.2 ps at FF (l2w_data into
+port_data); inside the copies setup is +21.1 ps and hold +12.5 ps at
+FF, against +19.7 and +12.1 ps in the slice's own sign-off. The boundary
+misses of sections 8 and 9 are gone: the slices' input slews are now held
+to 320 ps (six slew buffers in the top's first ECO pass), and the AXI read
+data paths from bist_fail meet hold.
+
+The top's worst setup path reads +10.5 ps flat against +30.1 ps in its
+own sign-off: cmd_valid into the command clock gate's enable. The two
+count the port's delay from different references (section 9: flat
+timing takes the top register nearest the mean of the top's own
+registers), so this port budget is 20 ps tighter flat; both meet it.

@@ -9,6 +9,9 @@ fcu_top clock tree and routing
 1 Result
 ========
 
+The signed-off top is that of run T6 (section 9). Sections 1 to 8 record
+the earlier runs T3 to T5 as they were written at the time.
+
 The top was synthesized, placed, clocked and globally routed against the
 views of the routed slice of run S3 (build/slice_views_s3), in the flow
 variant ``route`` with ``make top-route`` on 4 threads. The slice views
@@ -342,8 +345,8 @@ Run T6 took the top from synthesis against the views of slice run S9
 4 threads) to global routing, then detailed routing from its global route
 on 8 threads, then ``make top-eco`` (fill, extraction, GDS, the
 threshold-swap ECO and the first pass of the routed timing ECO) and
-``make top-eco2`` (the second pass). Its figures are at commit 780cd22 for
-the stages up to the first ECO pass and at commit 5bf6186 for the second.
+``make top-eco2`` (the second pass). The flow files were those of commit 780cd22
+up to the first ECO pass, and of commit 5bf6186 for the second.
 
 ===========================  ========  =========  =========  ========  ========  ======  ======
 stage                        runtime   setup WNS  setup TNS  hold WNS  overflow  DRC     cells
@@ -416,3 +419,36 @@ Routing again ended with no violation. A probe of the routed result at TT
 read 36.8 ps at worst. The final report reads 9,528 cells and 1,393.9 um2;
 its hold figure at FF (-186.2 ps) is the two-corner session's reading of
 cfg_clk, not sign-off's.
+
+The sign-off of the second pass (``signoff run signoff/fcu_top.toml -j 12
+--record`` at commit a0ab0c4, 38 minutes) ends:
+
+.. code-block:: text
+
+   SIGNOFF PASS fcu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+============  =========================================================
+check         figure
+============  =========================================================
+slack         setup +28.6 ps (output scan_out[17] at SS), +30.1 ps on
+              registers (cmd_valid to the command clock gate's enable);
+              hold +7.2 ps at FF (u_tracker.cpl_tag[7] into the scan
+              input of u_regs.busy_seen), +11.0 ps at SS; shift mode
+              setup +4.36 ns at SS
+clocks        clock-pin slew 36.8 ps at TT, 0 of 1,487 pins over 60;
+              port skew 35.4 ps (core_clk) and 10.8 ps (cfg_clk) at SS
+electrical    0 pins over 320 ps; worst u_slice_7/scan_in[1] 269.4 ps
+ir            VDD 0.70%, VSS 0.69% against 1.6%, at the bump points
+power         159.6 mW on the virus window (each slice at the 19.71 mW
+              of its own run S9)
+drc           passed on 223 of 1,113 windows (2,281 s); 320,478 markers
+              in 17 rules that stock blocks break too, not judged
+routing, lvs  passed; metal and vias traced to the cells' pins
+mutants       30 of 30 and 20 of 20; coverage, bench (15 of 15) and
+              gatesim (24 of 24) passed
+levels        passed: the slice's sign-off of run S9 is SIGNOFF PASS
+============  =========================================================
+
+On the same databases the project's checks passed: the Vt share reads
+7.4% SLVT in the top's cells (14.7% in the slice), the floorplan check
+and the bump check (44 bumps, 417 feed points) found no failure.

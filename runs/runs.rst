@@ -33,7 +33,7 @@ T5     fcu_top    ECO, cut off   +17.5 ps    not read   +10.3 ps   n/a       n/a
                   in routing     (estimate)             (estimate)
 S8     fcu_slice  ECO, cut off   not read    not read   not read   n/a       n/a    not read     fcu_slice_s7
 S9     fcu_slice  sign-off       +19.7 ps    0          +12.1 ps   0         0      3,411 um2    fcu_slice_s7
-T6     fcu_top    global route   -164.2 ps   not read   +15.0 ps   0         n/a    1,383 um2    this table
+T6     fcu_top    sign-off       +28.6 ps    0          +7.2 ps    0         0      1,394 um2    fcu_top_route
 =====  =========  =============  ==========  =========  =========  ========  =====  ===========  ===============
 
 Run S1 had SB_DEPTH 16, and run S2 and later have 12. Run T1 placed the top
@@ -140,5 +140,13 @@ sign-off reads it. Four slice input pins still exceed 320 ps at SS
 (cfg_window[5] of slices 3 and 7 at 456.9 ps, and two scan inputs).
 On its global route, the top's floorplan and bump checks passed, the scan
 shift passed all 18 chains with the slice netlist of run S9 in each copy,
-and the Vt share read 7.5% SLVT in the top's cells. Detailed routing was
-started and had not ended when this table was written.
+and the Vt share read 7.5% SLVT in the top's cells. Detailed routing from that
+global route took 76 minutes on 8 threads in 13 passes, to no violation.
+The first pass of the routed timing ECO (make top-eco) repaired the slew
+of six slice input nets and the hold into cfg_clk scan inputs, and its
+sign-off was open on hold (-3.5 ps on 2 endpoints) and one clock pin
+(66.6 ps at TT, on a leaf net that the ECO had routed again). The second
+pass (make top-eco2) mended both, and the sign-off of run T6 at commit
+a0ab0c4 ended SIGNOFF PASS with 29 checks (fcu_top_route.rst, section 9).
+Flat timing of run T6 with run S9 in every copy is in
+fcu_flat_timing.rst, section 10.

@@ -17,63 +17,58 @@ the north-west corner.
 
 ![Routed top](runs/fcu_top_route.png)
 
-The routed top (run T4): the eight slices as their abstracts, with their
-M5 and M6 grid and keep-outs, around the spine of top logic in the middle.
+The routed top (run T6, after its second timing ECO pass): the eight
+slices as their abstracts, with their M5 and M6 grid and keep-outs,
+around the spine of top logic in the middle.
 
 ## Status
 
-The slice is signed off: its run S9 ends SIGNOFF PASS with all 27 checks
-that apply, DRC, LVS, timing at every corner in both modes, clock-pin
-slew and IR among them. The design as a whole is not signed off. The top
-misses setup, hold and clock-pin slew in its last routed run (T4), flat
-timing finds misses across the slice boundary, and `make signoff` has
-not run end to end. The flat static IR of the whole die, the main
-acceptance item, is within 3% per rail at 1.25 times the power-virus
-load.
+Both levels are signed off. The slice's run S9 ends SIGNOFF PASS with 27
+checks, and the top's run T6, built against run S9's views, ends
+SIGNOFF PASS with 29 checks, DRC, LVS, timing at every corner in both
+modes, clock-pin slew and IR among them in both. Flat timing of the
+whole die, with run S9's netlist and extraction in all eight copies,
+meets setup and hold at every corner in both modes, and the flat static
+IR of the whole die, the main acceptance item, is within 3% per rail at
+1.25 times the power-virus load. `make signoff` has not run end to end
+from a clean checkout: its slice part ran as run S9 and its top part as
+run T6, in separate sessions (see the open list).
 
-The build machine was replaced after runs S8 and T5, and the build folder
-went with it, so no database of runs S5 to S8 or T4 to T5 exists any
-more. The slice was rebuilt from the committed files with `make
-slice-publish` (run S9: the base run, the threshold-swap ECO and both
-routed ECOs), on the tool versions of the new machine, whose clock tree
-came out faster and with less clock-pin slew than run S5's. The top has
-not been rebuilt against run S9's views. Its figures below are those of
-run T4 as its records give them, and the flat timing figures rest on
-runs T4 and S5. The flat IR was solved again on the slice of run S9 and
-the top of run T6, placed against run S9's views (runs/fcu_ir_map.png). The top's timing ECO (run T5) reached positive
-setup and hold on its own estimates but was cut off in routing. The RTL
-is frozen at commit aafea59, which after 6ff5ef8 only arms the slice
-assertions after the first reset.
+The build machine was replaced after runs S8 and T5, and the build
+folder went with it. The slice was rebuilt from the committed files with
+`make slice-publish` (run S9), and the top with `make top-route`,
+`make top-eco` and `make top-eco2` (run T6); detailed routing of run T6
+was started by hand from its global route on 8 threads, which `make
+top-route` now gives it (TOP_DRT_CORES). The RTL is frozen at commit aafea59, which after 6ff5ef8
+only arms the slice assertions after the first reset.
 
 The figures below name their run and commit. The runs are listed in the
 run log (runs/runs.rst).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| static IR, whole die, 1.25 x virus load | at most 3% per rail | VDD 1.61%, VSS 1.39% (1.61% and 1.69% on S5 and routed T4, 0aaa5cd) | flat IR on S9 and placed T6, 74aee49 |
-| static IR, top level (slices as macros), virus load | at most 1.6% per rail | VDD 0.76%, VSS 0.75% | sign-off T4, 0aaa5cd |
+| static IR, whole die, 1.25 x virus load | at most 3% per rail | VDD 1.61%, VSS 1.39% | flat IR on S9 and routed T6, 5bf6186 |
+| static IR, top level (slices as macros), virus load | at most 1.6% per rail | VDD 0.70%, VSS 0.69% | sign-off T6, a0ab0c4 |
 | static IR, slice, virus load | at most 0.8% per rail | VDD 0.27%, VSS 0.28% | sign-off S9, a2bd8dc |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | sign-off S9, a2bd8dc |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | sign-off T6, a0ab0c4 |
 | slice setup and hold, SS and FF, both modes | slack not negative | setup +19.7 ps, hold +12.1 ps | sign-off S9, a2bd8dc |
+| top setup and hold, SS and FF, both modes | slack not negative | setup +28.6 ps, hold +7.2 ps | sign-off T6, a0ab0c4 |
 | slice clock-pin slew at TT | at most 60 ps | 45.0 ps, 0 of 2,763 pins over | sign-off S9, a2bd8dc |
-| slice DRC, LVS, GDS | clean, no class beyond a stock block's | passed | sign-off S9, a2bd8dc |
-| top setup after routing, SS | slack not negative | -43.8 ps on 6 endpoints (open) | sign-off T4, 0aaa5cd |
-| top hold after routing | slack not negative | -103.4 ps at SS, 40 to 47 endpoints (open) | sign-off T4, 0aaa5cd |
-| top clock-pin slew at TT | at most 60 ps | 62.4 ps on 1 of 1,487 pins (open) | sign-off T4, 0aaa5cd |
-| top routing and LVS | clean | router 0 violations, routing and LVS passed | sign-off T4, 0aaa5cd |
-| top DRC deck | clean, no class beyond a stock block's | passed on 223 of 1,113 windows | sign-off T4 (drc alone), 4ea745d |
-| flat timing across the hierarchy | slack not negative | setup -77.6 ps, hold -40.1 ps (open) | flat timing T4 and S5, 0aaa5cd and db91494 |
+| top clock-pin slew at TT | at most 60 ps | 36.8 ps, 0 of 1,487 pins over | sign-off T6, a0ab0c4 |
+| DRC, LVS, GDS, both levels | clean, no class beyond a stock block's | passed (top deck on 223 of 1,113 windows) | sign-off S9, a2bd8dc, and T6, a0ab0c4 |
+| flat timing across the hierarchy, every corner and mode | slack not negative | setup +10.5 ps, hold +7.2 ps (boundary +31.3 / +12.2 ps) | flat timing T6 and S9, 7c49279 |
 | sweep rate, aligned clear | 64 tiles/cycle/slice | 64.0 | sign-off S9, a2bd8dc |
 | lookup latency | at most 7 cycles | 5 | sign-off S9, a2bd8dc |
-| bench on RTL and netlists | every run passes | 15 of 15 runs, gatesim 24 of 24 at each level | sign-off S9, a2bd8dc, and T4, 0aaa5cd |
-| mutants caught, fcu_top | 85% / 70% | 30 of 30 / 20 of 20 | sign-off T4 on aafea59 |
+| bench on RTL and netlists | every run passes | 15 of 15 runs, gatesim 24 of 24 at each level | sign-off S9, a2bd8dc, and T6, a0ab0c4 |
+| mutants caught, fcu_top | 85% / 70% | 30 of 30 / 20 of 20 | sign-off T6, a0ab0c4 |
 | mutants caught, fcu_slice | 85% / 70% | 29 of 30 / 20 of 20 (28 of 30 by the top's bench alone, which binds at a release) | sign-off S9, a2bd8dc |
-| coverage, lines and branches | 90% | slice 99.5% / 99.4%, top 99.7% / 99.7% | sign-off S9, a2bd8dc, and T4 on aafea59 |
+| coverage, lines and branches | 90% | slice 99.5% / 99.4%, top 99.7% / 99.7% | sign-off S9, a2bd8dc, and T6, a0ab0c4 |
 | slice cells | about 24,000 | 25,151 synthesized, 26,988 routed | S9, a2bd8dc |
 | slice starting utilization | 54% | 54.2% (outline 127.44 x 91.26 um, 1.40:1) | S9, a2bd8dc |
-| SLVT share of cells | at most 25% | slice 14.7%, top 8.0% | S9, a2bd8dc, and T4, 0aaa5cd |
-| power, whole die, virus load | (no limit) | 162.5 mW | sign-off T4, 0aaa5cd |
-| power-virus write acceptance | full rate | 0.53 per cycle (open) | bench test=workload, 0aaa5cd |
+| SLVT share of cells | at most 25% | slice 14.7%, top 7.4% | S9, a2bd8dc, and T6, a0ab0c4 |
+| power, whole die, virus load | (no limit) | 159.6 mW | sign-off T6, a0ab0c4 |
+| power-virus write acceptance | full rate | 0.53 per cycle (open) | bench test=workload, sign-off T6, a0ab0c4 |
 
 Figures that rest on the SRAM's typical-only view or on its 3.5 mW power
 estimate are estimates, which covers every power and IR figure.
@@ -82,23 +77,16 @@ Closed: the specification and its review, the two Murphi models (make
 model), the RTL of both levels (frozen), the bench with its reference
 model and the slice-level bench, constraints in both modes, both
 floorplans with their power grids and the top's bump list, scan swap and
-stitching, the slice's back end to GDS and views with its threshold-swap
-and routed ECOs, the top's back end to GDS with its threshold-swap ECO,
-and the project's own checks (floorplan, bumps, four-state run, scan
-shift, Vt share, SRAM power share, flat IR, flat timing), each seen to
-fail on a bad input. Open:
+stitching, both levels' back ends to GDS with their threshold-swap and
+routed timing ECOs, the sign-off of both levels, flat timing and flat IR
+of the whole die, and the project's own checks (floorplan, bumps,
+four-state run, scan shift, Vt share, SRAM power share, flat IR, flat
+timing), each seen to fail on a bad input. Open:
 
-- the top: its hold into cfg_clk scan inputs, its setup path from
-  cmd_valid into the command clock gate and one clock pin at 62.4 ps
-  (run T4), which the routed timing ECO (make top-eco) is written to
-  mend, and a rebuild against the slice of run S9 with the SDC's new slew
-  limit (about five hours to a routed top, three of them in detailed
-  routing);
-- flat timing across the slice boundary (setup -77.6 ps, hold -40.1 ps on
-  runs T4 and S5), whose setup misses come from slice input slews that the
-  SDC now limits (runs/fcu_flat_timing.rst, section 9);
-- the record of the routed top, and one sign-off run of the top with
-  every check at once (the DRC deck passed in a run of its own);
+- `make signoff` from a clean checkout in one go: its slice part ran end
+  to end as run S9 (about three and a half hours), and its top part as
+  run T6 (about two and a half hours with detailed routing on 8 threads),
+  in separate sessions, with the top's detailed routing started by hand;
 - the power-virus write rate, short of full rate (specification 6.3);
 - one slice mutant that survives every bench (walker after_next of bank
   0, mutant 16 of the draw): it changes the walker's choice only when
@@ -107,9 +95,11 @@ fail on a bad input. Open:
   A monitor in all bench runs saw no load where the choice differed; no
   formal proof was run;
 - the top's clock tree takes the slice's clock latency (287 ps) from
-  run S3 by hand, where the views of a later slice give their own;
-- `make signoff` from a clean checkout: the slice's part ran end to end
-  in run S9 (about three and a half hours); the top's part has not run.
+  run S3 by hand, where the views of a later slice give their own. With
+  run S9's views, flat timing across the boundary still meets setup and
+  hold at every corner;
+- the top's DRC deck ran on 223 of the die's 1,113 windows, as sign-off
+  draws them; other draws (--seed) were not run.
 
 `signoff/pending` lists the open items and two locked limits that differ
 from the statement of work (the planned cell counts).
@@ -129,7 +119,7 @@ python3-matplotlib; both targets install what is missing with apt.
 | `make signoff` | both levels to GDS, the sign-off of each, and the project's scripts on the final databases |
 | `make model` | the two Murphi models of the ordering rules |
 | `make slice-place`, `make slice-final`, `make slice-eco-vt`, `make slice-eco`, `make slice-eco2`, `make slice-publish` | the slice flow through placement, to GDS, its threshold-swap ECO, its two ECOs with new cells and routing, and the final views for the top in build/slice_views |
-| `make top-place`, `make top-final`, `make top-eco-vt`, `make top-eco` | the top flow through placement, to GDS, its threshold-swap ECO and its timing ECO with routing |
+| `make top-place`, `make top-final`, `make top-eco-vt`, `make top-eco`, `make top-eco2` | the top flow through placement, to GDS, its threshold-swap ECO and the two passes of its timing ECO with routing (TOP_VARIANT=route SLICE_VIEWS=build/slice_views for the final top) |
 | `make flat-ir`, `make flat-timing` | the flat IR of the whole die and the flat timing of the hierarchy |
 | `make xcheck`, `make scan-shift`, `make vt-share`, `make sram-power` | the four-state run, the scan shift run, the Vt share and the SRAM power share |
 

@@ -451,4 +451,6 @@ levels        passed: the slice's sign-off of run S9 is SIGNOFF PASS
 
 On the same databases the project's checks passed: the Vt share reads
 7.4% SLVT in the top's cells (14.7% in the slice), the floorplan check
-and the bump check (44 bumps, 417 feed points) found no failure.
+and the bump check (44 bumps, 417 feed points) found no failure, and the
+scan shift script flushed all 18 chains (23,591 scan flops, the slice
+netlist of run S9 in each copy) with no wrong bit.

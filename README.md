@@ -95,9 +95,12 @@ timing), each seen to fail on a bad input. Open:
   A monitor in all bench runs saw no load where the choice differed; no
   formal proof was run;
 - the top's clock tree takes the slice's clock latency (287 ps) from
-  run S3 by hand, where the views of a later slice give their own. With
-  run S9's views, flat timing across the boundary still meets setup and
-  hold at every corner;
+  run S3 by hand, where the views of a later slice give their own. A
+  probe on run S9 (OpenSTA at SS, paths from the slice's non-scan inputs,
+  mean clock delay at the 133 capturing registers) reads 237 ps, so the
+  top's registers are clocked about 50 ps later against the slices than
+  planned; flat timing across the boundary still meets setup (+31.3 ps)
+  and hold (+12.2 ps) at every corner;
 - the top's DRC deck ran on 223 of the die's 1,113 windows, as sign-off
   draws them; other draws (--seed) were not run.
 

@@ -449,6 +449,11 @@ mutants       30 of 30 and 20 of 20; coverage, bench (15 of 15) and
 levels        passed: the slice's sign-off of run S9 is SIGNOFF PASS
 ============  =========================================================
 
+A second draw of the deck's windows on the same layout (``signoff run
+signoff/fcu_top.toml --only drc --seed 2 -j 12``, 36 minutes) passed on
+another 223 windows, with 316,506 markers in the same 17 unjudged rules.
+Whether the two draws overlap was not read.
+
 On the same databases the project's checks passed: the Vt share reads
 7.4% SLVT in the top's cells (14.7% in the slice), the floorplan check
 and the bump check (44 bumps, 417 feed points) found no failure, and the

@@ -101,8 +101,9 @@ timing), each seen to fail on a bad input. Open:
   top's registers are clocked about 50 ps later against the slices than
   planned; flat timing across the boundary still meets setup (+31.3 ps)
   and hold (+12.2 ps) at every corner;
-- the top's DRC deck ran on 223 of the die's 1,113 windows, as sign-off
-  draws them; other draws (--seed) were not run.
+- the top's DRC deck ran on 223 of the die's 1,113 windows in sign-off,
+  and on another draw of 223 (`--only drc --seed 2`, passed); the other
+  windows were not run.
 
 `signoff/pending` lists the open items and two locked limits that differ
 from the statement of work (the planned cell counts).

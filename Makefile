@@ -22,6 +22,7 @@ include flow/backend.mk
 include flow/eco.mk
 include flow/top_backend.mk
 include flow/signoff.mk
+include scripts/formal.mk
 
 # --------------------------------------------------------------------------
 # Function: bench and mutants at both levels
@@ -97,3 +98,4 @@ ci-checks:
 	$(MAKE) --no-print-directory scan-shift
 	$(MAKE) --no-print-directory vt-share
 	$(MAKE) --no-print-directory checks-faults
+	$(MAKE) --no-print-directory formal

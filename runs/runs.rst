@@ -150,3 +150,10 @@ pass (make top-eco2) mended both, and the sign-off of run T6 at commit
 a0ab0c4 ended SIGNOFF PASS with 29 checks (fcu_top_route.rst, section 9).
 Flat timing of run T6 with run S9 in every copy is in
 fcu_flat_timing.rst, section 10.
+
+The slice's surviving mutant (16 of the draw of run S9) was taken to a
+formal proof on the frozen RTL (make formal, SymbiYosys with yices).
+k-induction proves in all four banks that its stuck gate never changes
+the walker's next range in a cycle where the range is loaded, under the
+subrange port rule, and a gate of the same tree held at 0 gives a trace
+(fcu_slice_formal.rst).

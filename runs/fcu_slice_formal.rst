@@ -1,6 +1,6 @@
-===========================================================
-Ashuelot-FCU slice: formal proof of the surviving mutant
-===========================================================
+=====================================================================
+Ashuelot-FCU: formal proofs of the surviving mutant and the port rule
+=====================================================================
 
 1 Mutant
 ========
@@ -33,7 +33,8 @@ bad case in tests/cases gives a trace, and the cover is reached.
 The one assumption is the subrange port rule. At the slice ports, the
 subranges sent and not yet reported retired never exceed SB_DEPTH,
 counting the cycle's ``sub_valid`` and ``ret_valid`` (specification,
-section 3.2, and interface description, section 4.2).
+section 3.2, and interface description, section 4.2). Section 4 proves
+that the top keeps it.
 
 The following table gives the three tasks and their results in the
 main build, at the commit that added them, beside a routing run on eight
@@ -69,8 +70,6 @@ free.
 
 Not covered by this run:
 
-- the subrange port rule is assumed, not proven against the top's intake
-  and command queues;
 - the design's own assertions are removed from the model, because the
   free inputs break the interface rules that they rely on;
 - only SB_DEPTH = 12 is proven;
@@ -78,3 +77,88 @@ Not covered by this run:
 
 The mutant still counts as surviving in the sign-off's tally (29 of 30),
 since no bench can tell it from the design.
+
+4 Port rule at the top
+======================
+
+``make formal-ports``, part of ``make formal``, proves at ``fcu_top`` that
+the top keeps the subrange port rule at all eight slices. A checker bound
+into ``fcu_top`` (tests/formal/fcu_subrange_ports_check.sv) asserts
+``subrange_within_depth`` for every slice with the text of the slice
+proof's assumption. The count is the same 5-bit register, cleared while the
+slice's scoreboard reset copy is low and otherwise stepped by the cycle's
+``sub_valid`` and ``ret_valid`` at that slice's ports. The bound is
+``outstanding + sub_valid <= SB_DEPTH + ret_valid`` with SB_DEPTH = 12,
+and the check is off while that reset copy is low. The slices are black
+boxes, so the checker rebuilds the copy as one register of the slice's
+``core_rst_n``. It equals the slice's own copies from the first clock edge
+on.
+
+The checks start after a cycle, other than the first, in which the intake,
+every queue and every slice were in reset together. Every core reset of
+the top gives such a cycle, and the slice proof then starts too, with both
+counts cleared in the same cycle. A slice proof started earlier, by a
+power-up value of a reset copy before the top's first reset, is not
+covered.
+
+The top proof in turn assumes one rule of each slice (``retire_held``).
+While the checks run, a slice raises ``ret_valid`` only when its count is
+not zero. The slice proof gives this, since its invariant
+``outstanding_counted`` makes the count equal to the open entries plus
+``range_valid`` plus ``ret_valid``, and the top's checks start no earlier
+than the slice's. Each proof thus assumes what the other proves, and each
+assumption constrains only the other side's output, ``sub_valid`` for the
+slice and ``ret_valid`` for the top. The slice's assumption reads its own
+``ret_valid`` as well, but only to allow one more subrange in a cycle with
+a retirement. The argument is sound because both
+signals are register outputs, so their values in cycle t are set by the
+cycles before it. The slice's guarantee in cycle t is a condition on its
+registers and needs the rule only up to cycle t-1. The top's rule in cycle
+t needs ``retire_held`` only up to cycle t-1, because the queue's count
+bounds the sum in cycle t and a retirement in that cycle only raises the
+bound. Induction over the cycles then gives both from the common reset on.
+A run without ``retire_held`` fails at step 4, where a retirement with
+nothing outstanding wraps the queue's count.
+
+The intake, splitter, command queues and core reset synchronizer are the
+RTL, with their clock gates turned into enables on ``core_clk``. The
+slices, the tracker, the register block and the clock divider are black
+boxes with free outputs, and the intake's copy of the cfg_clk reset is
+cut, so the model holds no cfg_clk register. This only adds behaviour. The
+tracker's room, the BIST block and the cfg_clk reset copy only gate
+``cmd_ready``, the window, unit select and clear-value table change only
+the data and which slices are empty, and the divider's held reset drives
+the core reset synchronizer as a free input. The other top inputs and
+``scan_en`` are free. Six invariants close the induction: the reset copies
+agree, ``cmd_ready`` is low in reset, and for each slice the queue's count
+equals the slice's count plus the clear in the intake's result register,
+the subrange on the port and the reservation being given back. That count
+plus the clear in the command register is at most SB_DEPTH, and below it
+while ``cmd_ready`` is high.
+
+The following table gives both tasks from a run of ``make formal`` in the
+main checkout, beside other runs on the machine (yices through smtbmc).
+The whole target, with the three slice tasks, took 139 s.
+
+=======  =========================================  ==========================  =====
+task     property                                   result                      time
+=======  =========================================  ==========================  =====
+proof    port rule at eight slices, 35 asserts      PASS, k-induction depth 24  6 s
+refute   rule at SB_DEPTH - 1 (tests/cases)         FAIL as expected, step 17   7 s
+=======  =========================================  ==========================  =====
+
+The induction closes after four steps. An abc pdr run on the same model
+proved all 35 assertions in 26 s. Without the invariants it ran out of its
+2,400 s at frame 17. Neither pdr run is part of the target.
+
+In the refute trace the top accepts twelve clears in consecutive cycles,
+each with a subrange for slice 4, and slice 4 retires none, so the twelfth
+subrange meets eleven outstanding. The same trace shows that the top fills
+a slice's scoreboard while the checks run.
+
+Not covered by this run:
+
+- the tracker, the register block and the divider, which are cut;
+- the queues' own assertions, which are removed because they start at a
+  queue's reset copy alone;
+- SB_DEPTH other than 12.

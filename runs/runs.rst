@@ -155,5 +155,7 @@ The slice's surviving mutant (16 of the draw of run S9) was taken to a
 formal proof on the frozen RTL (make formal, SymbiYosys with yices).
 k-induction proves in all four banks that its stuck gate never changes
 the walker's next range in a cycle where the range is loaded, under the
-subrange port rule, and a gate of the same tree held at 0 gives a trace
-(fcu_slice_formal.rst).
+subrange port rule, and a gate of the same tree held at 0 gives a trace.
+A second proof at fcu_top shows that the top keeps that rule at all eight
+slices, given that a slice retires only a subrange that it holds, which
+the first proves (fcu_slice_formal.rst).

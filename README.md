@@ -85,17 +85,18 @@ timing), each seen to fail on a bad input. The one slice mutant that
 survives every bench (mutant 16 of the draw, a gate of the walker's
 next-range search in bank 0) is proven by `make formal` never to change
 the walker's choice in a reachable cycle, for all four banks, so no bench
-can catch it (runs/fcu_slice_formal.rst). Open:
+can catch it. The proof assumes the subrange port rule at the slice's
+ports, which a second proof shows that the top keeps at all eight slices
+(runs/fcu_slice_formal.rst). Open:
 
 - `make signoff` from a clean checkout in one go: its slice part ran end
   to end as run S9 (about three and a half hours), and its top part as
   run T6 (about two and a half hours with detailed routing on 8 threads),
   in separate sessions, with the top's detailed routing started by hand;
 - the power-virus write rate, short of full rate (specification 6.3);
-- the subrange port rule that the formal proof of the slice's surviving
-  mutant assumes (runs/fcu_slice_formal.rst) is not proven against the
-  top's intake and command queues, and the proof covers SB_DEPTH = 12
-  alone;
+- the formal proofs cover SB_DEPTH = 12 alone, and not a slice that
+  leaves reset by a power-up value before the top's first core reset
+  (runs/fcu_slice_formal.rst, sections 3 and 4);
 - the top's clock tree takes the slice's clock latency (287 ps) from
   run S3 by hand, where the views of a later slice give their own. A
   probe on run S9 (OpenSTA at SS, paths from the slice's non-scan inputs,
@@ -121,7 +122,7 @@ python3-matplotlib; both targets install what is missing with apt.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, mutants and coverage at both levels, the slice flow through placement with its checks, the early sign-off, the project's own checks and the formal proof |
+| `make ci` | the test command: bench, mutants and coverage at both levels, the slice flow through placement with its checks, the early sign-off, the project's own checks and the formal proofs |
 | `make test` | bench and mutants at both levels |
 | `make signoff` | both levels to GDS, the sign-off of each, and the project's scripts on the final databases |
 | `make model` | the two Murphi models of the ordering rules |
@@ -129,7 +130,7 @@ python3-matplotlib; both targets install what is missing with apt.
 | `make top-place`, `make top-final`, `make top-eco-vt`, `make top-eco`, `make top-eco2` | the top flow through placement, to GDS, its threshold-swap ECO and the two passes of its timing ECO with routing (TOP_VARIANT=route SLICE_VIEWS=build/slice_views for the final top) |
 | `make flat-ir`, `make flat-timing` | the flat IR of the whole die and the flat timing of the hierarchy |
 | `make xcheck`, `make scan-shift`, `make vt-share`, `make sram-power` | the four-state run, the scan shift run, the Vt share and the SRAM power share |
-| `make formal` | the formal proof that the slice's surviving mutant never changes the walker's choice, with its refuted bad case |
+| `make formal` | the formal proofs that the slice's surviving mutant never changes the walker's choice and that the top keeps the subrange port rule, each with a refuted bad case |
 
 Results go to `build/`, which is not part of the repository.
 

@@ -23,11 +23,15 @@ TOP_FINAL = TOP_VARIANT=$(TOP_FINAL_VARIANT) SLICE_VIEWS=$(SLICE_VIEWS_FINAL)
 # --------------------------------------------------------------------------
 # Slice views for the top
 # --------------------------------------------------------------------------
+# A view is copied only when its content changed, because ORFS starts the
+# top again from synthesis on a newer Liberty file, and make signoff run a
+# second time must find the top's stages done.
 .PHONY: slice-publish
 slice-publish: slice-eco2
 	@mkdir -p $(SLICE_VIEWS_FINAL)
-	cp $(addprefix $(SLICE_FINAL_RUN)/,$(SLICE_PUBLISHED)) $(SLICE_VIEWS_FINAL)/
-	cp $(SLICE_RUN)/1_2_yosys.v $(SLICE_RUN)/2_floorplan.odb $(SLICE_VIEWS_FINAL)/
+	@for view in $(addprefix $(SLICE_FINAL_RUN)/,$(SLICE_PUBLISHED)) $(SLICE_RUN)/1_2_yosys.v $(SLICE_RUN)/2_floorplan.odb; do \
+	  cmp -s $$view $(SLICE_VIEWS_FINAL)/$$(basename $$view) || cp -v $$view $(SLICE_VIEWS_FINAL)/; \
+	done
 
 # --------------------------------------------------------------------------
 # Sign-off of both levels and the project's scripts

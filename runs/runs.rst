@@ -159,3 +159,11 @@ subrange port rule, and a gate of the same tree held at 0 gives a trace.
 A second proof at fcu_top shows that the top keeps that rule at all eight
 slices, given that a slice retires only a subrange that it holds, which
 the first proves (fcu_slice_formal.rst).
+
+Run M1 is make signoff from a clean checkout of commit f1b9f0d. It
+built the slice in 2 hours 40 minutes and the top in 1 hour 57 minutes,
+with detailed routing on 8 threads, and every netlist, database, view,
+extraction and GDS that it wrote is identical to those of runs S9 and T6
+(make_signoff.rst). Its sign-off of the slice ended SIGNOFF PASS with 27
+checks and the figures of run S9 (setup +19.7 ps, hold +12.1 ps). The
+run was stopped during the top's sign-off.

@@ -65,7 +65,9 @@ builds from a clean checkout.
 3 Not run
 =========
 
-The run was stopped at 04:50 UTC during the top's sign-off run, because a
+The run was stopped at 04:53 UTC during the top's sign-off run, in which
+25 checks had passed and none had failed (DRC and the checks after it had
+not reported), because a
 whole make signoff takes about seven hours here, more than a working
 session. The top's sign-off, flat timing, flat IR, the SRAM power share,
 the four-state run, both scan shift runs, the Vt share and the floorplan

@@ -166,4 +166,4 @@ with detailed routing on 8 threads, and every netlist, database, view,
 extraction and GDS that it wrote is identical to those of runs S9 and T6
 (make_signoff.rst). Its sign-off of the slice ended SIGNOFF PASS with 27
 checks and the figures of run S9 (setup +19.7 ps, hold +12.1 ps). The
-run was stopped during the top's sign-off.
+run was stopped during the top's sign-off, with 25 of its checks passed.

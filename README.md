@@ -95,7 +95,7 @@ ports, which a second proof shows that the top keeps at all eight slices
 - `make signoff` in one go: it takes about seven hours on this machine.
   Run M1 built both levels and ran the slice's sign-off (SIGNOFF PASS, 27
   checks, the figures of run S9), and was stopped during the top's
-  sign-off run; the top's sign-off, flat timing, flat IR and the other
+  sign-off run with 25 checks passed and DRC not yet reported; the top's sign-off, flat timing, flat IR and the other
   scripts of make signoff have not run in it. At commit 8c411eb or later,
   `make signoff` run again in its folder keeps the finished stages;
 - the power-virus write rate, short of full rate (specification 6.3);

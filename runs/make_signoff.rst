@@ -62,17 +62,72 @@ The sign-offs of runs S9 (SIGNOFF PASS, 27 checks) and T6 (SIGNOFF PASS,
 29 checks) were therefore made on the same databases that ``make signoff``
 builds from a clean checkout.
 
-3 Not run
-=========
+3 First part stopped
+====================
 
 The run was stopped at 04:53 UTC during the top's sign-off run, in which
 25 checks had passed and none had failed (DRC and the checks after it had
-not reported), because a
-whole make signoff takes about seven hours here, more than a working
-session. The top's sign-off, flat timing, flat IR, the SRAM power share,
-the four-state run, both scan shift runs, the Vt share and the floorplan
-and bump checks did not run in it. Brought to commit 8c411eb or later and
-run again in the same folder, make signoff finds every stage of both
-levels done and starts at the sign-off steps, because slice-publish then
-copies a view only when its content changed. Before it, the copy gave the slice's Liberty views a
-new date, and ORFS would have built the top again from synthesis.
+not reported), because a whole make signoff takes about seven hours here,
+more than a working session. Before commit 8c411eb, slice-publish gave
+the slice's Liberty views a new date on every run, and ORFS would then
+have built the top again from synthesis; since that commit it copies a
+view only when its content changed.
+
+4 Second part
+=============
+
+The same folder was brought to commit 27ea9ee, whose changes from
+f1b9f0d are the formal proofs, the docs and that copy rule, and
+``make signoff`` was run again there with an empty HOME. It started at
+05:19 UTC on 2026-12-22 and ended at 07:19 with exit status 0, in 2 hours
+0 minutes. Every ORFS stage of both levels reported nothing to be done;
+only the GDS merge of each level's final variant ran again (16 s), as ORFS
+runs it on every ``finish``. A top detailed routing of 8 threads, a top
+flow of 4 and the sign-off's 6 shared the machine.
+
+Every step of make signoff passed:
+
+.. code-block:: text
+
+   make signoff, exit status of each step (0 passed):
+   fcu_slice         0
+   fcu_top           0
+   flat_timing       0
+   flat_ir           0
+   sram_power        0
+   xcheck            0
+   scan_shift        0
+   scan_shift_slice  0
+   vt_share          0
+   slice_floorplan   0
+   top_floorplan     0
+   top_bumps         0
+
+Its figures are those of runs S9 and T6 and of their flat runs:
+
+=================  ==========================================================
+step               figures
+=================  ==========================================================
+fcu_slice          SIGNOFF PASS, 27 checks; setup +19.7 ps, hold +12.1 ps,
+                   19.714 mW
+fcu_top            SIGNOFF PASS, 29 checks; setup +28.6 ps, hold +7.2 ps,
+                   159.57 mW, 18 excepted endpoints
+flat_timing        FLAT_TIMING PASS; func setup +10.5 ps at SS (top, flat),
+                   hold +7.2 ps at FF; inside the slices +21.1 / +12.5 ps
+flat_ir            FLAT IR PASS at 1.25 times the load: VDD 1.61%, VSS 1.39%
+                   against 3%; the map it wrote is runs/fcu_ir_map.png as
+                   committed, byte for byte
+sram_power         SRAM POWER PASS; each SRAM 3.5 mW, 17.8% of the slice
+xcheck             PASS on the RTL and the slice's final netlist; control
+                   outputs known from cycle 9
+scan_shift         PASS, 18 chains at the top with the slice in each copy;
+                   2 chains in the slice, 2,763 scan flops
+vt_share           SLVT 14.7% of the slice's cells, 7.4% of the top's
+floorplan, bumps   slice and top floorplan checks passed; 44 bumps, 417
+                   feed points, 0 failed
+=================  ==========================================================
+
+Run M1 has thus taken make signoff from a clean checkout through every
+step with every step passed, in two parts: 4 hours 37 minutes to build
+both levels and 38 minutes of sign-off in the first, 2 hours 0 minutes of
+sign-off steps in the second. It has not run in one go.

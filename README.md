@@ -31,11 +31,14 @@ whole die, with run S9's netlist and extraction in all eight copies,
 meets setup and hold at every corner in both modes, and the flat static
 IR of the whole die, the main acceptance item, is within 3% per rail at
 1.25 times the power-virus load. `make signoff` from a clean checkout
-(run M1, commit f1b9f0d) rebuilt both levels in 4 hours 37 minutes,
-identical to runs S9 and T6 in every netlist, database, view, extraction
-and GDS, so their sign-offs stand for it (runs/make_signoff.rst). Its
-sign-off of the slice passed; its later steps did not all run (see the
-open list).
+(run M1) rebuilt both levels in 4 hours 37 minutes, identical to runs S9
+and T6 in every netlist, database, view, extraction and GDS, so their
+sign-offs stand for it, and ran every sign-off step and project script
+with each passed (runs/make_signoff.rst). It ran in two parts, since
+the whole takes about seven hours here: the build and the slice's
+sign-off at commit f1b9f0d, then, resumed in the same folder at commit
+27ea9ee with the built stages kept, both sign-offs and every script in
+2 hours.
 
 The build machine was replaced after runs S8 and T5, and the build
 folder went with it. The slice was rebuilt from the committed files with
@@ -92,12 +95,6 @@ can catch it. The proof assumes the subrange port rule at the slice's
 ports, which a second proof shows that the top keeps at all eight slices
 (runs/fcu_slice_formal.rst). Open:
 
-- `make signoff` in one go: it takes about seven hours on this machine.
-  Run M1 built both levels and ran the slice's sign-off (SIGNOFF PASS, 27
-  checks, the figures of run S9), and was stopped during the top's
-  sign-off run with 25 checks passed and DRC not yet reported; the top's sign-off, flat timing, flat IR and the other
-  scripts of make signoff have not run in it. At commit 8c411eb or later,
-  `make signoff` run again in its folder keeps the finished stages;
 - the power-virus write rate, short of full rate (specification 6.3);
 - the formal proofs cover SB_DEPTH = 12 alone, and not a slice that
   leaves reset by a power-up value before the top's first core reset

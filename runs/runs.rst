@@ -167,6 +167,7 @@ extraction and GDS that it wrote is identical to those of runs S9 and T6
 (make_signoff.rst). Its sign-off of the slice ended SIGNOFF PASS with 27
 checks and the figures of run S9 (setup +19.7 ps, hold +12.1 ps). The
 run was stopped during the top's sign-off, with 25 of its checks passed.
+
 Run M1 was resumed in its folder at commit 27ea9ee, where make signoff
 found every stage of both levels built and ran the sign-off steps in 2
 hours: the slice and top sign-offs (SIGNOFF PASS, 27 and 29 checks, the

@@ -5,8 +5,8 @@
 // The rule is checked against SB_DEPTH - 1 while the queues keep their own
 // depth, so a slice that is sent SB_DEPTH subranges gives a trace.
 bind fcu_top fcu_subrange_ports_check #(
-  .SB_DEPTH    (SB_DEPTH - 1),
-  .QUEUE_DEPTH (SB_DEPTH)
+  .SB_DEPTH    (g_queue[0].u_queue.SB_DEPTH - 1),
+  .QUEUE_DEPTH (g_queue[0].u_queue.SB_DEPTH)
 ) u_subrange_ports_check (
   .clk           (core_clk),
   .core_reset_n  (core_reset_n),

@@ -4,11 +4,13 @@
 
 // Mutant 16 of the slice's sign-off draw holds the OR that adds next_q[5]
 // into above(next_q)[10] at 1 in bank 0's after_next. The same gate is
-// checked in all four banks.
+// checked in all four banks. Held at 1, the gate sets that bit whatever its
+// input, so at other depths the entry is taken as SB_DEPTH - 2, the same
+// place below the last entry, and input 5 is kept.
 bind fcu_slice fcu_after_next_check #(
   .SB_DEPTH    (SB_DEPTH),
   .STUCK_CALL  (0),
-  .STUCK_ENTRY (10),
+  .STUCK_ENTRY (SB_DEPTH - 2),
   .STUCK_INPUT (5),
   .STUCK_VALUE (1'b1)
 ) u_after_next_check (

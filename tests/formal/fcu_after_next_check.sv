@@ -5,7 +5,7 @@
 module fcu_after_next_check #(
   parameter  int SB_DEPTH    = 12,
   parameter  int STUCK_CALL  = 0,
-  parameter  int STUCK_ENTRY = 10,
+  parameter  int STUCK_ENTRY = SB_DEPTH - 2,
   parameter  int STUCK_INPUT = 5,
   parameter  bit STUCK_VALUE = 1'b1,
   localparam int INDEX       = $clog2(SB_DEPTH)
@@ -146,7 +146,7 @@ module fcu_after_next_check #(
     scoreboard_rst_n == walker_rst_n);
 
   ring_contiguous: assert property (@(posedge clk) disable iff (!armed)
-    (head < INDEX'(SB_DEPTH)) && (tail < INDEX'(SB_DEPTH)) && (entry_valid == in_ring));
+    (int'(head) < SB_DEPTH) && (int'(tail) < SB_DEPTH) && (entry_valid == in_ring));
 
   outstanding_counted: assert property (@(posedge clk) disable iff (!armed)
     (outstanding == (valid_count + range_valid + ret_valid)) && (outstanding <= SB_DEPTH));
@@ -181,8 +181,8 @@ module fcu_after_next_check #(
   // Reach of the rule
   // --------------------------------------------------------------------------
 
-  // Bank 0 takes entry 11 from a full ring with entry 10 at its head, so the
-  // port rule leaves full and wrapped rings reachable.
+  // Bank 0 takes the last entry from a full ring with the entry below it at
+  // its head, so the port rule leaves full and wrapped rings reachable.
   full_ring_load_last: cover property (@(posedge clk) disable iff (!armed)
     load[0] && next[0][SB_DEPTH-1] && (valid_count == SB_DEPTH) && (head == INDEX'(SB_DEPTH - 2)));
 

@@ -2,9 +2,11 @@
 // fcu_subrange_ports_bind.sv : subrange port rule checker bound into fcu_top
 // ==========================================================================
 
+// The depth is read from the queues, which formal runs at other depths set
+// apart from the top's own parameter.
 bind fcu_top fcu_subrange_ports_check #(
-  .SB_DEPTH    (SB_DEPTH),
-  .QUEUE_DEPTH (SB_DEPTH)
+  .SB_DEPTH    (g_queue[0].u_queue.SB_DEPTH),
+  .QUEUE_DEPTH (g_queue[0].u_queue.SB_DEPTH)
 ) u_subrange_ports_check (
   .clk           (core_clk),
   .core_reset_n  (core_reset_n),

@@ -72,11 +72,80 @@ Not covered by this run:
 
 - the design's own assertions are removed from the model, because the
   free inputs break the interface rules that they rely on;
-- only SB_DEPTH = 12 is proven;
+- SB_DEPTH from 9 to 11 and from 13 to 23 was not run (section 3.1);
 - whether the benches catch the refute case's gate was not run.
 
 The mutant still counts as surviving in the sign-off's tally (29 of 30),
 since no bench can tell it from the design.
+
+3.1 Other scoreboard depths
+---------------------------
+
+The specification allows SB_DEPTH from 8 to 24, and the design is built
+at 12. ``make formal-depths`` runs the proof, refute and reach tasks at 8
+and 24 entries. They are tasks of the same .sby file (``proof_8`` to
+``reach_24``), which read the slice with ``-G SB_DEPTH``. CI does not run
+this target, because the proof at 24 entries alone takes over eight
+minutes.
+
+Mutant 16 is a gate of the netlist at 12 entries, and no draw was made at
+another depth. At 8 and 24 entries the checker holds the same OR at 1 at
+the same place below the ring's last entry, entry SB_DEPTH - 2 of
+``above(next_q)``, and keeps input 5. Held at 1, the gate sets that bit
+whatever input it adds, so the input does not change the check. These
+runs show that such a gate is harmless at those depths as well. They say
+nothing about a mutant of a netlist synthesized at another depth.
+
+The refute gate (entry 3, input 1, held at 0) and its trace use entries 0
+to 4 only, which every allowed depth has, so one case file serves all
+depths. The reach cover names the last entry and the one below it through
+SB_DEPTH. It needs 2 x SB_DEPTH - 2 allocations, so the task at 24 entries
+runs to depth 60.
+
+Two changes to the slice tasks were needed for the other depths. The checker compared
+``head`` and ``tail`` with SB_DEPTH cut to INDEX bits, which is 0 at 8
+entries, and a run at 8 entries with that checker failed
+``ring_contiguous`` at step 2. The bound is now compared as an integer,
+which leaves the model at 12 as it was. At 24 entries the base case of
+depth 12 was still at step 8 when the 1,200 s time-out ended the run,
+though its induction had passed after 444 s. The log of that run ended
+as follows.
+
+.. code-block:: text
+
+   summary: engine_0 (smtbmc yices) returned pass for induction
+   summary: engine_0 did not produce any traces
+   DONE (TIMEOUT, rc=8)
+
+The induction closes in two steps at every depth, so the proof at 24
+entries runs to depth 4, with a base case of four steps and a time-out of
+2,400 s. The refute task at 24 entries keeps depth 12. A run that ends in
+TIMEOUT or UNKNOWN fails its make target, since sby then returns non-zero
+and the status does not start with PASS.
+
+The following table gives the nine slice tasks from one run of ``make
+formal`` and one of ``make formal-depths`` at commit 28e9dc2, in a build
+of their own, beside other runs on the machine (yices through smtbmc, the
+base case and induction of a proof on one thread each). Every refute
+fails ``after_next_unchanged``, in bank 0 at 8 and 12 entries and in bank
+3 at 24.
+
+=======  ========  ==========================  ==========================  =====
+task     SB_DEPTH  property                    result                      time
+=======  ========  ==========================  ==========================  =====
+proof    8         stuck entry 6, 35 asserts   PASS, k-induction depth 12  11 s
+refute   8         gate e 3, j 1 held at 0     FAIL as expected, step 8    2 s
+reach    8         entry 7 from a full ring    cover reached, step 17      2 s
+proof    12        stuck entry 10, 35 asserts  PASS, k-induction depth 12  37 s
+refute   12        gate e 3, j 1 held at 0     FAIL as expected, step 8    3 s
+reach    12        entry 11 from a full ring   cover reached, step 25      4 s
+proof    24        stuck entry 22, 35 asserts  PASS, k-induction depth 4   502 s
+refute   24        gate e 3, j 1 held at 0     FAIL as expected, step 8    8 s
+reach    24        entry 23 from a full ring   cover reached, step 49      30 s
+=======  ========  ==========================  ==========================  =====
+
+``make formal`` took 51 s in all and ``make formal-depths`` 587 s, with
+its ten tasks one after another.
 
 4 Port rule at the top
 ======================
@@ -85,21 +154,44 @@ since no bench can tell it from the design.
 the top keeps the subrange port rule at all eight slices. A checker bound
 into ``fcu_top`` (tests/formal/fcu_subrange_ports_check.sv) asserts
 ``subrange_within_depth`` for every slice with the text of the slice
-proof's assumption. The count is the same 5-bit register, cleared while the
+proof's assumption. The count is the same register, cleared while the
 slice's scoreboard reset copy is low and otherwise stepped by the cycle's
 ``sub_valid`` and ``ret_valid`` at that slice's ports. The bound is
-``outstanding + sub_valid <= SB_DEPTH + ret_valid`` with SB_DEPTH = 12,
-and the check is off while that reset copy is low. The slices are black
-boxes, so the checker rebuilds the copy as one register of the slice's
-``core_rst_n``. It equals the slice's own copies from the first clock edge
-on.
+``outstanding + sub_valid <= SB_DEPTH + ret_valid``, with SB_DEPTH read
+from the command queues' parameter (12 in the design), and the check is
+off while that reset copy is low. The slices are black boxes, so the
+checker rebuilds the copy as one register of the slice's ``core_rst_n``.
+It equals the slice's own copies from the first clock edge on.
 
 The checks start after a cycle, other than the first, in which the intake,
 every queue and every slice were in reset together. Every core reset of
 the top gives such a cycle, and the slice proof then starts too, with both
-counts cleared in the same cycle. A slice proof started earlier, by a
-power-up value of a reset copy before the top's first reset, is not
-covered.
+counts cleared in the same cycle.
+
+A power-up value of a slice's reset copies can arm the slice's checker
+before the top's first core reset, while the port rule is not yet proven.
+The slice proof still holds from that reset on. Its model gives an initial
+value to the checker's arming register alone, and every other register,
+the slice's reset copies among them, starts free. The proof therefore
+covers a run that starts in any cycle in which both of the slice's reset
+copies are low, from any state of the slice, and so one that starts in
+the cycle that arms the top's checks. In that cycle every slice's copies
+are low, because they are registers of the same ``core_rst_n`` as the
+copy that the top's checker rebuilds, and that cycle is not the first.
+Cycles before it are outside both proofs.
+
+The slice's script asserts the one initial value with ``select
+-assert-none``. A run at 8 entries with the design's own assertions left
+in, whose arming registers start at 0, stopped there as follows.
+
+.. code-block:: text
+
+   ERROR: Assertion failed: selection is not empty: a:init w:u_after_next_check.armed %d
+
+The select came in at commit 318753c, after the runs in the tables. With
+it, ``make formal`` and the slice tasks of ``make formal-depths`` other
+than the proof at 24 entries were run again and passed. The reach task at
+24 entries builds the same model as that proof.
 
 The top proof in turn assumes one rule of each slice (``retire_held``).
 While the checks run, a slice raises ``ret_valid`` only when its count is
@@ -161,4 +253,35 @@ Not covered by this run:
 - the tracker, the register block and the divider, which are cut;
 - the queues' own assertions, which are removed because they start at a
   queue's reset copy alone;
-- SB_DEPTH other than 12.
+- cycles before the top's first core reset;
+- SB_DEPTH from 9 to 11 and from 13 to 23 (section 4.1).
+
+4.1 Other scoreboard depths
+---------------------------
+
+``fcu_top`` fixes SB_DEPTH as a local parameter and passes it only to its
+eight command queues. The port tasks at 8 and 24 entries (``proof_8`` to
+``refute_24``, run by ``make formal-depths``) add ``fcu_queue_depth`` as a
+second top. It holds only a defparam for each queue and is dropped at
+``hierarchy``. The checker and the refute case take their depth from queue
+0, so they follow the queues at every depth. The slices are black boxes,
+so their own depth does not enter the model. The refute trace needs
+SB_DEPTH + 5 steps, so the tasks at 24 entries run to depth 36.
+
+The following table gives the six port tasks from the runs of section
+3.1, at commit 28e9dc2.
+
+=======  ========  ==================================  ==========================  =====
+task     SB_DEPTH  property                            result                      time
+=======  ========  ==================================  ==========================  =====
+proof    8         port rule at eight slices           PASS, k-induction depth 24  2 s
+refute   8         rule at SB_DEPTH - 1 (tests/cases)  FAIL as expected, step 13   1 s
+proof    12        port rule at eight slices           PASS, k-induction depth 24  2 s
+refute   12        rule at SB_DEPTH - 1 (tests/cases)  FAIL as expected, step 17   3 s
+proof    24        port rule at eight slices           PASS, k-induction depth 36  8 s
+refute   24        rule at SB_DEPTH - 1 (tests/cases)  FAIL as expected, step 29   15 s
+=======  ========  ==================================  ==========================  =====
+
+Each refute fails ``subrange_within_depth`` in the cycle in which one
+slice's count, with that cycle's subrange, first exceeds SB_DEPTH - 1
+(slice 6 at 8 entries, slice 4 at 12 and 24).

@@ -189,9 +189,9 @@ in, whose arming registers start at 0, stopped there as follows.
    ERROR: Assertion failed: selection is not empty: a:init w:u_after_next_check.armed %d
 
 The select came in at commit 318753c, after the runs in the tables. With
-it, ``make formal`` and the slice tasks of ``make formal-depths`` other
-than the proof at 24 entries were run again and passed. The reach task at
-24 entries builds the same model as that proof.
+it, ``make formal`` and every slice task of ``make formal-depths`` were
+run again and passed, the proof at 24 entries (``make formal-proof-24``)
+at commit 80a987f in 645 s.
 
 The top proof in turn assumes one rule of each slice (``retire_held``).
 While the checks run, a slice raises ``ret_valid`` only when its count is

@@ -175,3 +175,12 @@ figures of runs S9 and T6), flat timing, flat IR (VDD 1.61%, VSS 1.39%),
 the SRAM power share, the four-state run, both scan shift runs, the Vt
 share and the floorplan and bump checks, each passed (make_signoff.rst,
 section 4).
+
+The formal proofs were extended to the smallest and largest SB_DEPTH that
+the specification allows. ``make formal-depths`` runs the slice's proof,
+refute and reach tasks and the top's port proof and refute at 8 and 24
+entries, and each passed or failed as it should (fcu_slice_formal.rst,
+sections 3.1 and 4.1). The slice's checker had a ring bound that wrapped
+to 0 at 8 entries, which a first run at 8 showed. The target takes about
+ten minutes and is not part of CI, which runs ``make formal`` at 12
+entries.

@@ -96,9 +96,10 @@ ports, which a second proof shows that the top keeps at all eight slices
 (runs/fcu_slice_formal.rst). Open:
 
 - the power-virus write rate, short of full rate (specification 6.3);
-- the formal proofs cover SB_DEPTH = 12 alone, and not a slice that
-  leaves reset by a power-up value before the top's first core reset
-  (runs/fcu_slice_formal.rst, sections 3 and 4);
+- the formal proofs run at SB_DEPTH 8, 12 and 24 only, not at the other
+  allowed depths, and those at 8 and 24 (`make formal-depths`, about ten
+  minutes) are not part of CI (runs/fcu_slice_formal.rst, sections 3.1
+  and 4.1);
 - the top's clock tree takes the slice's clock latency (287 ps) from
   run S3 by hand, where the views of a later slice give their own. A
   probe on run S9 (OpenSTA at SS, paths from the slice's non-scan inputs,
@@ -133,6 +134,7 @@ python3-matplotlib; both targets install what is missing with apt.
 | `make flat-ir`, `make flat-timing` | the flat IR of the whole die and the flat timing of the hierarchy |
 | `make xcheck`, `make scan-shift`, `make vt-share`, `make sram-power` | the four-state run, the scan shift run, the Vt share and the SRAM power share |
 | `make formal` | the formal proofs that the slice's surviving mutant never changes the walker's choice and that the top keeps the subrange port rule, each with a refuted bad case |
+| `make formal-depths` | the same proofs, refuted cases and reach cover at SB_DEPTH 8 and 24, outside CI |
 
 Results go to `build/`, which is not part of the repository.
 

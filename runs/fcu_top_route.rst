@@ -459,3 +459,138 @@ On the same databases the project's checks passed: the Vt share reads
 and the bump check (44 bumps, 417 feed points) found no failure, and the
 scan shift script flushed all 18 chains (23,591 scan flops, the slice
 netlist of run S9 in each copy) with no wrong bit.
+
+10 Runs T7 and T8: slice latency from the views, and the west port field
+========================================================================
+
+Run T6 balanced the top's registers against the slices with 287 ps, a
+figure read by hand from the slice of run S3. Runs T7 and T8 take it from
+the slow view of the slice that the top is built against. That slice is
+run S9, rebuilt on a new build machine from the committed files with
+``make slice-publish`` in 59 minutes, with the figures of run S9 (setup
++19.7 ps, hold +12.1 ps, clock tree path 176.5 to 294.8 ps) and SIGNOFF
+PASS in its own sign-off. cts_post.tcl read the clock tree path arcs of
+the view's core_clk pin and stopped with FLW-0717 to FLW-0719 when the
+time unit, the pin or either arc was missing.
+Its reader, run in tclsh on a copy of the view with the minimum arc
+renamed, stopped with FLW-0719.
+
+.. code-block:: text
+
+   [INFO FLW-0720] slice clock tree path 176.5 to 294.8 ps at SS, 235.7 ps allowed for
+
+Both runs also clear the west port field. In runs T4 and T6 the last
+violations of detailed routing stood at the west edge of the spine, and
+in a probe of the previous build (against the same slice, with 235.7 ps)
+routing stalled there at 58 violations after 14 passes (its logs were
+lost with that build machine), each a short
+between VSS on M3 or M4 and a port wire of the AXI4-Lite, scan or
+completion groups, at x = 0.25 um. The spine's first M5 pair stood at
+x = 0.24 um, so its rail via stacks at every row lay 0.04 um beyond the
+ends of the M4 pin shapes, and 132 M4 pins two tracks apart had to pass
+them in 12.6 um. The first M5 pair now lies 3 um in from the edge
+(pdn.tcl), and the M4 pins keep two free tracks between them, which
+spreads them over 18.9 um of the spine's 19.4 um (pins.tcl).
+
+Run T7 allowed for the middle of the view's range, 235.7 ps. Seven
+buffers put the top registers at 510.9 ps at SS, against 552.6 ps in run
+T6. Detailed routing ended with no violation after 7 passes in 22
+minutes on 8 threads (run T6: 13 passes, 76 minutes):
+
+.. code-block:: text
+
+   violations after each pass: 3,459  481  281  14  4  4  0
+
+Its sign-off (stopped after 25 checks) failed slack on the L2 write and
+lookup pins of the slices. Those ports run straight to the slice pins,
+and their budgets count from the top registers' mean arrival, so a top
+clocked 42 ps earlier against the slices took that much from their hold:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.02073 ns (at least 0), lkp_addr[143] to u_slice_4/lkp_addr[15]; 308 of 4071 endpoints miss
+   fail hold/func/TT: -0.009696 ns (at least 0), lkp_addr[143] to u_slice_4/lkp_addr[15]; 14 of 4071 endpoints miss
+   fail setup/func/SS: -0.003619 ns (at least 0), cmd_valid to u_tracker.outstanding[2]$_SDFFE_PN0P_/D; 1 of 4053 endpoints miss
+
+The view's hold arc at lkp_addr[15] is 100.7 to 110.0 ps at FF, against
+a clock tree path of 111.7 to 185.7 ps. Run T8 therefore balances the top
+registers to the longest path that the view gives (294.8 ps at SS).
+
+Neither run is signed off, and the flow changes of both are kept off the
+main line, so ``make signoff`` still builds run T6. The changes are these:
+
+- cts_post.tcl reads the clock tree path of the slice's slow view in
+  place of the fixed 287 ps and balances the top registers to its longest
+  path (294.8 ps for run S9);
+- pdn.tcl places the first M5 pair of the spine 3 um from the west edge
+  (offset 3.0 in place of 0.3), and pins.tcl sets the west M4 pins three
+  tracks apart;
+- eco.tcl gives loads over 288 ps on nets longer than 50 um a repeater
+  halfway between the driver and their centre (FLW-0811), and a third
+  pass of the routed ECO (variant eco3) becomes the final top.
+
+Run T8 took the top from the clock tree to its ECO passes with 294.8 ps.
+Nine buffers put the top registers at 558.7 ps at SS (run T6: 552.6 ps).
+Detailed routing again ended with no violation after 7 passes, in 27
+minutes:
+
+.. code-block:: text
+
+   [INFO FLW-0712] 9 buffers ahead of the top trees, slice pins 263.5 ps, core_clk 558.7 ps, cfg_clk 632.2 ps at SS
+   violations after each pass: 3,205  569  409  8  6  6  0
+
+The following table gives the flow's figures of both runs. As in section
+9, setup includes the scan inputs into the slices, and hold into cfg_clk
+is read with the flow's minimum delay.
+
+===========================  =========  =========  ========  ======  ======
+stage                        setup WNS  setup TNS  hold WNS  DRC     cells
+===========================  =========  =========  ========  ======  ======
+T7 clock tree, repaired      -66.2 ps   -259 ps    -1.2 ps           9,145
+T7 global route, repaired    -89.6 ps   -232 ps    -10.7 ps          9,286
+T7 detailed route, 7 passes                                  0
+T8 clock tree, repaired      -117.4 ps  -557 ps    +15.0 ps          9,213
+T8 global route, repaired    -177.7 ps  -509 ps    +12.3 ps          9,333
+T8 detailed route, 7 passes                                  0
+===========================  =========  =========  ========  ======  ======
+
+The second pass of the routed ECO placed two slew buffers over the route
+of a net that the first pass had split (net4749, behind wire4752).
+Routing that net again took it from 18.5 to 34.5 fF, and its seven far
+loads, 130 um from the buffer, to 336.6 ps at SS. repair_design judges a
+routed net at its driver, whose slew was 14.8 ps, so it passed the net.
+The sign-off of the second pass (stopped after 25 checks) met slack and
+failed electrical on those seven pins. A third pass with the repeater
+step then gave them a BUFx8 at (310.5, 105.9):
+
+.. code-block:: text
+
+   [INFO FLW-0811] net4749: 7 loads behind eco_repeater_0 at (310.5, 105.9)
+   FIGURES eco_slow_repeaters setup_wns    18.7  setup_tns       0.0  hold_wns   15.2  hold_tns     0.0
+   [INFO FLW-0804] 4 nets routed again
+
+The sign-off of the third pass (``signoff run signoff/fcu_top.toml -j 8``
+on the side line, where the configuration names the variant eco3) passed
+slack, with setup +18.7 ps at SS and hold +10.1 ps at FF, and electrical,
+clocks, IR, LVS, routing, bench, coverage and power. It failed gatesim on
+every final-netlist test at one of its random starts:
+
+.. code-block:: text
+
+   fail final/test=regs: fails from seed2: %Error: fcu_scoreboard.sv:186: Assertion failed in
+        fcu_tb.dut.u_u_slice_0.u_scoreboard.subrange_not_empty: 'assert' failed.
+
+Each run stops at 2,000 ps, within the first three clock cycles, before
+the core reset can have reached the slice through its reset registers
+(the top's copy, then the slice's two stages of fcu_reset_sync). The
+slice's checks arm on the first cycle in which its reset copy reads low,
+and in this simulation every register starts at a random value (Verilator,
+``+verilator+rand+reset+2``). A low and then a high start value along that
+path arms the checks and releases them while the slice's registers still
+hold their random start, which fits the failure. This reading was not
+confirmed from a waveform. Runs T6 and T8 after its second pass passed
+the same gatesim. The slice's RTL did not change, so the likely cause is
+that one cell more in the netlist changed the random start values, which
+Verilator draws in one sequence for the model. Either way the failure
+points at the check arming of the frozen RTL, which was not changed in
+this run.

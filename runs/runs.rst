@@ -184,3 +184,16 @@ sections 3.1 and 4.1). The slice's checker had a ring bound that wrapped
 to 0 at 8 entries, which a first run at 8 showed. The target takes about
 ten minutes and is not part of CI, which runs ``make formal`` at 12
 entries.
+
+The build machine was replaced again, and the slice was rebuilt with
+``make slice-publish`` in 59 minutes, with the figures of run S9 and
+SIGNOFF PASS in its own sign-off. Runs T7 and T8 took the top against it
+from synthesis, with the slices' clock latency read from their slow view
+and the spine's first M5 pair moved 3 um in from the west edge
+(fcu_top_route.rst, section 10). Both routed clean in 7 passes. Run T7,
+balanced to the middle of the view's clock tree path, missed hold at the
+slices' L2 pins by 20.7 ps at FF. Run T8, balanced to its longest path,
+met slack in sign-off after a third routed ECO pass that gave a slow net
+a repeater, and failed gatesim at one random start, on the slice's check
+arming. Neither run is signed off, so their flow changes are kept off the
+main line.

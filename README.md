@@ -40,6 +40,13 @@ sign-off at commit f1b9f0d, then, resumed in the same folder at commit
 27ea9ee with the built stages kept, both sign-offs and every script in
 2 hours.
 
+The build machine was replaced again after run M1. The slice was rebuilt
+with `make slice-publish` (59 minutes) with the figures of run S9, and
+runs T7 and T8 took the top against it with the slices' clock latency
+read from their view and a clear west port field. Neither is signed off
+(open items below), so their flow changes are not on the main line and
+the figures below stay those of runs S9 and T6.
+
 The build machine was replaced after runs S8 and T5, and the build
 folder went with it. The slice was rebuilt from the committed files with
 `make slice-publish` (run S9), and the top with `make top-route`,
@@ -101,12 +108,21 @@ ports, which a second proof shows that the top keeps at all eight slices
   minutes) are not part of CI (runs/fcu_slice_formal.rst, sections 3.1
   and 4.1);
 - the top's clock tree takes the slice's clock latency (287 ps) from
-  run S3 by hand, where the views of a later slice give their own. A
-  probe on run S9 (OpenSTA at SS, paths from the slice's non-scan inputs,
-  mean clock delay at the 133 capturing registers) reads 237 ps, so the
-  top's registers are clocked about 50 ps later against the slices than
-  planned; flat timing across the boundary still meets setup (+31.3 ps)
-  and hold (+12.2 ps) at every corner;
+  run S3 by hand, where the views of a later slice give their own. Runs
+  T7 and T8 read it from the view of run S9 (176.5 to 294.8 ps at SS).
+  Balanced to the middle of that range, run T7 missed hold at the slices'
+  L2 write and lookup pins by 20.7 ps at FF; balanced to its longest
+  path, run T8 met setup (+18.7 ps) and hold (+10.1 ps) in sign-off. With
+  the spine's first M5 pair moved 3 um in from the west edge, both routed
+  clean in 7 passes (22 and 27 minutes, against 76 for run T6). Run T8 is
+  not signed off, and its flow changes are kept off the main line
+  (runs/fcu_top_route.rst, section 10);
+- the slice's assertions arm on the first cycle in which its reset copy
+  reads low, which random start values of the reset registers can give
+  before the core reset arrives. The top's gatesim from random starts then
+  failed on every final-netlist test of run T8 at one seed (seed 2,
+  subrange_not_empty at 2,000 ps), while runs T6 and T8 before its third
+  ECO pass passed it. Mending it changes the frozen RTL;
 - the top's DRC deck ran on 223 of the die's 1,113 windows in sign-off,
   and on another draw of 223 (`--only drc --seed 2`, passed); the other
   windows were not run.

@@ -572,8 +572,10 @@ step then gave them a BUFx8 at (310.5, 105.9):
 The sign-off of the third pass (``signoff run signoff/fcu_top.toml -j 8``
 on the side line, where the configuration names the variant eco3) passed
 slack, with setup +18.7 ps at SS and hold +10.1 ps at FF, and electrical,
-clocks, IR, LVS, routing, bench, coverage and power. It failed gatesim on
-every final-netlist test at one of its random starts:
+clocks, IR, LVS, routing, bench, coverage, power, mutants and DRC (223 of
+the 1,113 windows, 320,464 markers in 16 rules that stock blocks break
+too, not judged). It ended SIGNOFF FAIL with 28 checks passed, because
+gatesim failed every final-netlist test at one of its random starts:
 
 .. code-block:: text
 

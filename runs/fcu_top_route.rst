@@ -596,3 +596,10 @@ that one cell more in the netlist changed the random start values, which
 Verilator draws in one sequence for the model. Either way the failure
 points at the check arming of the frozen RTL, which was not changed in
 this run.
+
+Flat timing of run T8's third pass with run S9 in every copy (``make
+flat-timing``, variant eco3 on the side line) met hold in every session,
+at +10.1 ps at FF at worst, and setup across the boundary (+8.5 ps at SS,
+u_core_reset into the l2w_ready registers of slices 3 and 7). It failed
+on one path inside the top, cmd_valid to the command clock gate's enable
+at -0.5 ps at SS, which sign-off read at +18.7 ps or better.

@@ -115,8 +115,8 @@ ports, which a second proof shows that the top keeps at all eight slices
   path, run T8 met setup (+18.7 ps) and hold (+10.1 ps) in sign-off. With
   the spine's first M5 pair moved 3 um in from the west edge, both routed
   clean in 7 passes (22 and 27 minutes, against 76 for run T6). Run T8 is
-  not signed off, and its flow changes are kept off the main line, on the branch top-latency
-  (runs/fcu_top_route.rst, section 10);
+  not signed off, and its flow changes are kept off the main line, on
+  the branch top-latency (runs/fcu_top_route.rst, section 10);
 - the slice's assertions arm on the first cycle in which its reset copy
   reads low, which random start values of the reset registers can give
   before the core reset arrives. The top's gatesim from random starts then

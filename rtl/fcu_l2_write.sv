@@ -4,7 +4,7 @@
 
 module fcu_l2_write #(
   parameter int SB_DEPTH   = 12,
-  parameter int WBUF_DEPTH = 4
+  parameter int WBUF_DEPTH = 6
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
@@ -44,15 +44,15 @@ module fcu_l2_write #(
   input  logic [3:0][3:0]                     low_tile,
   input  logic [3:0][3:0]                     high_tile,
   input  logic [3:0][255:0]                   done,
-  output logic                                done_set,
-  output logic [9:0]                          done_chunk,
+  output logic [3:0]                          done_set,
+  output logic [3:0][7:0]                     done_word,
 
-  // buffered writes, oldest first
-  output logic [WBUF_DEPTH:0]                 buffer_valid,
-  output logic [WBUF_DEPTH:0][13:0]           buffer_tile,
-  output logic [WBUF_DEPTH:0][3:0]            buffer_state,
-  output logic [WBUF_DEPTH:0][3:0]            buffer_bits,
-  output logic [WBUF_DEPTH:0][SB_DEPTH-1:0]   buffer_age,
+  // writes after the order point, oldest first
+  output logic [WBUF_DEPTH+4:0]               buffer_valid,
+  output logic [WBUF_DEPTH+4:0][13:0]         buffer_tile,
+  output logic [WBUF_DEPTH+4:0][3:0]          buffer_state,
+  output logic [WBUF_DEPTH+4:0][3:0]          buffer_bits,
+  output logic [WBUF_DEPTH+4:0][SB_DEPTH-1:0] buffer_age,
 
   // write in the last stage before the order point
   output logic                                stage_valid,
@@ -198,14 +198,17 @@ module fcu_l2_write #(
   // Write buffer
   // --------------------------------------------------------------------------
 
-  // Entry 0 holds the write being placed and is not counted in WBUF_DEPTH.
-  // Entries 1 and up form the buffer proper, kept packed from entry 1, so the
-  // entry order is the age order and entry 1 is always the write under check.
-  logic                complete;
-  logic                take;
-  logic [WBUF_DEPTH:1] queue_valid;
-  logic [WBUF_DEPTH:1] shifted_valid;
-  logic [WBUF_DEPTH:1] arrive;
+  // The buffer is kept packed from entry 1, so the entry order is the age
+  // order and entry 1 is always the write under check.
+  logic                               complete;
+  logic                               take;
+  logic [WBUF_DEPTH:1]                queue_valid;
+  logic [WBUF_DEPTH:1]                shifted_valid;
+  logic [WBUF_DEPTH:1]                arrive;
+  logic [WBUF_DEPTH:1][13:0]          queue_tile;
+  logic [WBUF_DEPTH:1][3:0]           queue_state;
+  logic [WBUF_DEPTH:1][3:0]           queue_bits;
+  logic [WBUF_DEPTH:1][SB_DEPTH-1:0]  queue_age;
 
   always_comb begin
     for (int k = 1; k <= WBUF_DEPTH; k++) begin
@@ -234,10 +237,10 @@ module fcu_l2_write #(
     logic [SB_DEPTH-1:0] age_q;
 
     if (k < WBUF_DEPTH) begin : g_shift
-      assign next_tile  = take ? buffer_tile[k + 1] : tile_q;
-      assign next_state = take ? buffer_state[k + 1] : state_q;
-      assign next_bits  = take ? buffer_bits[k + 1] : bits_q;
-      assign next_age   = take ? buffer_age[k + 1] : age_q;
+      assign next_tile  = take ? queue_tile[k + 1] : tile_q;
+      assign next_state = take ? queue_state[k + 1] : state_q;
+      assign next_bits  = take ? queue_bits[k + 1] : bits_q;
+      assign next_age   = take ? queue_age[k + 1] : age_q;
     end else begin : g_last
       assign next_tile  = tile_q;
       assign next_state = state_q;
@@ -260,11 +263,16 @@ module fcu_l2_write #(
       age_q   <= (arrive[k] ? stage_age : next_age) & ~retire;
     end
 
-    assign buffer_valid[k] = queue_valid[k];
-    assign buffer_tile[k]  = tile_q;
-    assign buffer_state[k] = state_q;
-    assign buffer_bits[k]  = bits_q;
-    assign buffer_age[k]   = age_q;
+    assign queue_tile[k]  = tile_q;
+    assign queue_state[k] = state_q;
+    assign queue_bits[k]  = bits_q;
+    assign queue_age[k]   = age_q;
+
+    assign buffer_valid[k + 4] = queue_valid[k];
+    assign buffer_tile[k + 4]  = tile_q;
+    assign buffer_state[k + 4] = state_q;
+    assign buffer_bits[k + 4]  = bits_q;
+    assign buffer_age[k + 4]   = age_q;
   end
 
   // --------------------------------------------------------------------------
@@ -273,7 +281,6 @@ module fcu_l2_write #(
 
   logic                plan_valid;
   logic                plan_read;
-  logic                plan_read_done;
   logic                plan_done;
   logic [15:0]         plan_mask;
   logic [3:0]          plan_code;
@@ -286,30 +293,38 @@ module fcu_l2_write #(
   logic [7:0]          check_word;
   logic [SB_DEPTH-1:0] covering;
   logic [SB_DEPTH-1:0] active;
-  logic [3:0]          done_word;
+  logic [3:0]          check_done;
   logic                only_active;
   logic                same_word;
   logic                fresh;
   logic [15:0]         check_mask;
   logic                placeable;
+  logic [3:0]          flight_valid;
+  logic [3:0]          flight_done;
+  logic [3:0][13:0]    flight_tile;
 
-  assign check_chunk = buffer_tile[1][13:4];
+  assign check_chunk = queue_tile[1][13:4];
   assign check_bank  = check_chunk[1:0];
   assign check_word  = check_chunk[9:2];
 
-  assign covering = buffer_age[1] & ~bank_flag[check_bank];
+  assign covering = queue_age[1] & ~bank_flag[check_bank];
 
   for (genvar b = 0; b < 4; b++) begin : g_done
     logic [255:0] bank_done;
 
     assign bank_done    = done[b];
-    assign done_word[b] = bank_done[check_word];
+    assign check_done[b] = bank_done[check_word];
   end
 
   assign active      = active_valid[check_bank] ? active_entry[check_bank] : '0;
   assign only_active = (|covering) && (covering == active);
-  assign same_word   = plan_valid && (plan_tile[13:4] == check_chunk);
-  assign fresh       = only_active && !done_word[check_bank];
+  assign fresh       = only_active && !check_done[check_bank];
+
+  // A write waits while an earlier write to its word is planned or between
+  // its read and write-back, and one cycle more, because the done bit that
+  // the earlier write sets is seen only then.
+  assign same_word = (plan_valid && (plan_tile[13:4] == check_chunk))
+                   || (flight_valid[check_bank] && (flight_tile[check_bank][13:6] == check_word));
 
   assign check_mask = ((check_word == first_word[check_bank]) ? tiles_from(low_tile[check_bank]) : 16'hffff)
                     & ((check_word == last_word[check_bank]) ? tiles_to(high_tile[check_bank]) : 16'hffff);
@@ -321,28 +336,28 @@ module fcu_l2_write #(
   // Placement of the oldest write
   // --------------------------------------------------------------------------
 
+  // The plan is granted its first access and then leaves. A write that is
+  // read and written back waits for the write-back in its bank's flight
+  // register, so that the next write can be planned for another bank.
   logic [1:0] plan_bank;
   logic       plan_clk;
   logic       age_clk;
+  logic       launch;
 
   assign plan_bank = plan_tile[5:4];
-  assign complete  = plan_valid && (plan_read ? write_writeback[plan_bank] : write_grant[plan_bank]);
+  assign complete  = plan_valid && write_grant[plan_bank];
+  assign launch    = complete && plan_read;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      plan_valid     <= 1'b0;
-      plan_read_done <= 1'b0;
-      plan_done      <= 1'b0;
+      plan_valid <= 1'b0;
+      plan_done  <= 1'b0;
     end else if (take) begin
-      plan_valid     <= 1'b1;
-      plan_read_done <= 1'b0;
-      plan_done      <= fresh && !active_change[check_bank];
+      plan_valid <= 1'b1;
+      plan_done  <= fresh && !active_change[check_bank];
     end else begin
       if (complete) begin
         plan_valid <= 1'b0;
-      end
-      if (write_grant[plan_bank]) begin
-        plan_read_done <= 1'b1;
       end
       // a change of active range cancels the done bit
       if (active_change[plan_bank]) begin
@@ -369,28 +384,100 @@ module fcu_l2_write #(
     plan_read  <= !(fresh && (&check_mask));
     plan_mask  <= fresh ? check_mask : '0;
     plan_code  <= active_code[check_bank];
-    plan_tile  <= buffer_tile[1];
-    plan_state <= buffer_state[1];
-    plan_bits  <= buffer_bits[1];
+    plan_tile  <= queue_tile[1];
+    plan_state <= queue_state[1];
+    plan_bits  <= queue_bits[1];
   end
 
   always_ff @(posedge age_clk) begin
-    plan_age <= (take ? buffer_age[1] : plan_age) & ~retire;
+    plan_age <= (take ? queue_age[1] : plan_age) & ~retire;
   end
 
-  assign buffer_valid[0] = plan_valid;
-  assign buffer_tile[0]  = plan_tile;
-  assign buffer_state[0] = plan_state;
-  assign buffer_bits[0]  = plan_bits;
-  assign buffer_age[0]   = plan_age;
+  assign buffer_valid[4] = plan_valid;
+  assign buffer_tile[4]  = plan_tile;
+  assign buffer_state[4] = plan_state;
+  assign buffer_bits[4]  = plan_bits;
+  assign buffer_age[4]   = plan_age;
 
   // --------------------------------------------------------------------------
-  // Bank requests and done bit
+  // Writes between read and write-back
+  // --------------------------------------------------------------------------
+
+  // The arbiter holds one read-modify-write per bank, so one register per
+  // bank is enough. The entries are older than the plan, and no two of them
+  // share a word.
+  for (genvar b = 0; b < 4; b++) begin : g_flight
+    logic                load;
+    logic                valid_q;
+    logic                done_q;
+    logic                flight_clk;
+    logic                flight_age_clk;
+    logic [13:0]         tile_q;
+    logic [3:0]          state_q;
+    logic [3:0]          bits_q;
+    logic [SB_DEPTH-1:0] age_q;
+
+    assign load = launch && (plan_bank == 2'(b));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_q <= 1'b0;
+        done_q  <= 1'b0;
+      end else if (load) begin
+        valid_q <= 1'b1;
+        done_q  <= plan_done && !active_change[b];
+      end else begin
+        if (write_writeback[b]) begin
+          valid_q <= 1'b0;
+        end
+        if (active_change[b]) begin
+          done_q <= 1'b0;
+        end
+      end
+    end
+
+    fcu_clock_gate u_flight_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (flight_clk)
+    );
+
+    fcu_clock_gate u_flight_age_gate (
+      .clk         (clk),
+      .enable      (load || (|retire)),
+      .test_enable (scan_en),
+      .gated_clk   (flight_age_clk)
+    );
+
+    always_ff @(posedge flight_clk) begin
+      tile_q  <= plan_tile;
+      state_q <= plan_state;
+      bits_q  <= plan_bits;
+    end
+
+    always_ff @(posedge flight_age_clk) begin
+      age_q <= (load ? plan_age : age_q) & ~retire;
+    end
+
+    assign flight_valid[b] = valid_q;
+    assign flight_done[b]  = done_q;
+    assign flight_tile[b]  = tile_q;
+
+    assign buffer_valid[b] = valid_q;
+    assign buffer_tile[b]  = tile_q;
+    assign buffer_state[b] = state_q;
+    assign buffer_bits[b]  = bits_q;
+    assign buffer_age[b]   = age_q;
+  end
+
+  // --------------------------------------------------------------------------
+  // Bank requests and done bits
   // --------------------------------------------------------------------------
 
   always_comb begin
     write_request = '0;
-    write_request[plan_bank] = plan_valid && !plan_read_done;
+    write_request[plan_bank] = plan_valid;
   end
 
   assign write_read  = plan_read;
@@ -412,8 +499,14 @@ module fcu_l2_write #(
     end
   end
 
-  assign done_set   = complete && plan_done;
-  assign done_chunk = plan_tile[13:4];
+  // A bank grants either the plan's single write or a write-back in a cycle.
+  for (genvar b = 0; b < 4; b++) begin : g_done_set
+    logic single;
+
+    assign single       = complete && !plan_read && plan_done && (plan_bank == 2'(b));
+    assign done_set[b]  = single || (flight_valid[b] && flight_done[b] && write_writeback[b]);
+    assign done_word[b] = single ? plan_tile[13:6] : flight_tile[b][13:6];
+  end
 
   // --------------------------------------------------------------------------
   // Ready
@@ -451,16 +544,22 @@ module fcu_l2_write #(
   // Checks
   // --------------------------------------------------------------------------
 
-  // The checks start after the first reset. In a simulation that powers up
-  // at random values, the synchronized reset can read deasserted before the
-  // reset arrives, and the state behind it is not yet valid.
-  logic checks_armed = 1'b0;
+  // The checks start once the reset has been seen for eight cycles in a row.
+  // In a simulation that powers up at random values, the reset copies can
+  // read asserted for a few cycles before the reset arrives, and the state
+  // behind them is not valid until it has acted.
+  logic [3:0] reset_seen = '0;
+  logic       checks_armed;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
+    if (rst_n) begin
+      reset_seen <= checks_armed ? reset_seen : '0;
+    end else if (!checks_armed) begin
+      reset_seen <= reset_seen + 4'd1;
     end
   end
+
+  assign checks_armed = reset_seen[3];
 
   buffer_never_overflows: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !stage_valid || (|arrive));
@@ -468,7 +567,12 @@ module fcu_l2_write #(
   queue_packed: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     (queue_valid & (queue_valid + 1'b1)) == '0);
 
-  done_set_on_clear_bit: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
-    !done_set || (active_valid[plan_bank] && !done[plan_bank][plan_tile[13:6]]));
+  for (genvar b = 0; b < 4; b++) begin : g_done_check
+    done_set_on_clear_bit: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+      !done_set[b] || (active_valid[b] && !done[b][done_word[b]]));
+  end
+
+  flight_one_per_bank: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    !launch || !flight_valid[plan_bank] || write_writeback[plan_bank]);
 
 endmodule

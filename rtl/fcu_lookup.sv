@@ -4,7 +4,7 @@
 
 module fcu_lookup #(
   parameter  int SB_DEPTH   = 12,
-  parameter  int WBUF_DEPTH = 4,
+  parameter  int WBUF_DEPTH = 6,
   localparam int INDEX      = $clog2(SB_DEPTH)
 ) (
   input  logic                                clk,
@@ -42,12 +42,12 @@ module fcu_lookup #(
   input  logic [3:0][7:0]                     pointer,
   input  logic [3:0][255:0]                   done,
 
-  // buffered writes, oldest first, and the last stage before the order point
-  input  logic [WBUF_DEPTH:0]                 buffer_valid,
-  input  logic [WBUF_DEPTH:0][13:0]           buffer_tile,
-  input  logic [WBUF_DEPTH:0][3:0]            buffer_state,
-  input  logic [WBUF_DEPTH:0][3:0]            buffer_bits,
-  input  logic [WBUF_DEPTH:0][SB_DEPTH-1:0]   buffer_age,
+  // writes after the order point, oldest first, and the last stage before it
+  input  logic [WBUF_DEPTH+4:0]               buffer_valid,
+  input  logic [WBUF_DEPTH+4:0][13:0]         buffer_tile,
+  input  logic [WBUF_DEPTH+4:0][3:0]          buffer_state,
+  input  logic [WBUF_DEPTH+4:0][3:0]          buffer_bits,
+  input  logic [WBUF_DEPTH+4:0][SB_DEPTH-1:0] buffer_age,
   input  logic                                stage_valid,
   input  logic [13:0]                         stage_tile,
   input  logic [3:0]                          stage_state,
@@ -259,7 +259,7 @@ module fcu_lookup #(
   always_comb begin
     write_override = '0;
     write_value    = '0;
-    for (int k = 0; k <= WBUF_DEPTH; k++) begin
+    for (int k = 0; k <= WBUF_DEPTH + 4; k++) begin
       if (buffer_valid[k] && (buffer_tile[k] == result_tile) && !range_cover_result
           && (!result_cover || ((buffer_age[k] & result_entry) != '0))) begin
         write_override = write_override | buffer_bits[k];

@@ -4,7 +4,7 @@
 
 module fcu_slice #(
   parameter  int SB_DEPTH   = 12,
-  parameter  int WBUF_DEPTH = 4,
+  parameter  int WBUF_DEPTH = 6,
   localparam int INDEX      = $clog2(SB_DEPTH)
 ) (
   input  logic        core_clk,
@@ -126,13 +126,13 @@ module fcu_slice #(
   // Walker
   // --------------------------------------------------------------------------
 
-  logic [WBUF_DEPTH:0]               buffer_valid;
-  logic [WBUF_DEPTH:0][13:0]         buffer_tile;
-  logic [WBUF_DEPTH:0][3:0]          buffer_state;
-  logic [WBUF_DEPTH:0][3:0]          buffer_bits;
-  logic [WBUF_DEPTH:0][SB_DEPTH-1:0] buffer_age;
-  logic                                done_set;
-  logic [9:0]                          done_chunk;
+  logic [WBUF_DEPTH+4:0]               buffer_valid;
+  logic [WBUF_DEPTH+4:0][13:0]         buffer_tile;
+  logic [WBUF_DEPTH+4:0][3:0]          buffer_state;
+  logic [WBUF_DEPTH+4:0][3:0]          buffer_bits;
+  logic [WBUF_DEPTH+4:0][SB_DEPTH-1:0] buffer_age;
+  logic [3:0]                          done_set;
+  logic [3:0][7:0]                     done_word;
   logic [3:0]                          walk_active;
   logic [3:0]                          walk_request;
   logic [3:0]                          walk_read;
@@ -167,7 +167,7 @@ module fcu_slice #(
     .buffer_tile    (buffer_tile),
     .buffer_age     (buffer_age),
     .done_set       (done_set),
-    .done_chunk     (done_chunk),
+    .done_word      (done_word),
     .walk_active    (walk_active),
     .walk_request   (walk_request),
     .walk_read      (walk_read),
@@ -241,7 +241,7 @@ module fcu_slice #(
     .high_tile         (high_tile),
     .done              (done),
     .done_set          (done_set),
-    .done_chunk        (done_chunk),
+    .done_word         (done_word),
     .buffer_valid      (buffer_valid),
     .buffer_tile       (buffer_tile),
     .buffer_state      (buffer_state),

@@ -4,7 +4,7 @@
 
 module fcu_walker #(
   parameter  int SB_DEPTH   = 12,
-  parameter  int WBUF_DEPTH = 4,
+  parameter  int WBUF_DEPTH = 6,
   localparam int INDEX      = $clog2(SB_DEPTH)
 ) (
   input  logic                                clk,
@@ -19,14 +19,14 @@ module fcu_walker #(
   input  logic [3:0][SB_DEPTH-1:0]            bank_flag,
   output logic [3:0][SB_DEPTH-1:0]            finish,
 
-  // buffered writes
-  input  logic [WBUF_DEPTH:0]                 buffer_valid,
-  input  logic [WBUF_DEPTH:0][13:0]           buffer_tile,
-  input  logic [WBUF_DEPTH:0][SB_DEPTH-1:0]   buffer_age,
+  // writes after the order point
+  input  logic [WBUF_DEPTH+4:0]               buffer_valid,
+  input  logic [WBUF_DEPTH+4:0][13:0]         buffer_tile,
+  input  logic [WBUF_DEPTH+4:0][SB_DEPTH-1:0] buffer_age,
 
-  // done bit placed by the write unit
-  input  logic                                done_set,
-  input  logic [9:0]                          done_chunk,
+  // done bits placed by the write unit
+  input  logic [3:0]                          done_set,
+  input  logic [3:0][7:0]                     done_word,
 
   // bank requests
   output logic [3:0]                          walk_active,
@@ -101,7 +101,7 @@ module fcu_walker #(
     logic                whole;
     logic                at_first;
     logic [15:0]         mask;
-    logic [WBUF_DEPTH:0] older_write;
+    logic [WBUF_DEPTH+4:0] older_write;
     logic                blocked;
     logic                advance;
     logic                finish_here;
@@ -111,7 +111,7 @@ module fcu_walker #(
 
     // older write to this word still buffered
 
-    for (genvar k = 0; k <= WBUF_DEPTH; k++) begin : g_older
+    for (genvar k = 0; k <= WBUF_DEPTH + 4; k++) begin : g_older
       logic [9:0]          chunk;
       logic [SB_DEPTH-1:0] age;
 
@@ -245,15 +245,15 @@ module fcu_walker #(
     logic        set_here;
     logic [15:0] set_bits;
 
-    assign set_here = done_set && (done_chunk[1:0] == 2'(b));
-    assign set_bits = 16'd1 << done_chunk[5:2];
+    assign set_here = done_set[b];
+    assign set_bits = 16'd1 << done_word[b][3:0];
 
     for (genvar g = 0; g < 16; g++) begin : g_group
       logic        group_set;
       logic        group_clk;
       logic [15:0] group_q;
 
-      assign group_set = set_here && (done_chunk[9:6] == 4'(g));
+      assign group_set = set_here && (done_word[b][7:4] == 4'(g));
 
       fcu_clock_gate u_done_gate (
         .clk         (clk),
@@ -275,9 +275,9 @@ module fcu_walker #(
       if (load) begin
         done_here <= 1'b0;
       end else if (advance) begin
-        done_here <= done_q[pointer_step] || (set_here && (done_chunk[9:2] == pointer_step));
+        done_here <= done_q[pointer_step] || (set_here && (done_word[b] == pointer_step));
       end else begin
-        done_here <= done_here || (set_here && (done_chunk[9:2] == pointer_q));
+        done_here <= done_here || (set_here && (done_word[b] == pointer_q));
       end
     end
 
@@ -301,16 +301,22 @@ module fcu_walker #(
     // Checks
     // ------------------------------------------------------------------------
 
-    // The checks start after the first reset. In a simulation that powers up
-    // at random values, the synchronized reset can read deasserted before the
-    // reset arrives, and the state behind it is not yet valid.
-    logic checks_armed = 1'b0;
+    // The checks start once the reset has been seen for eight cycles in a row.
+    // In a simulation that powers up at random values, the reset copies can
+    // read asserted for a few cycles before the reset arrives, and the state
+    // behind them is not valid until it has acted.
+    logic [3:0] reset_seen = '0;
+    logic       checks_armed;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        checks_armed <= 1'b1;
+      if (rst_n) begin
+        reset_seen <= checks_armed ? reset_seen : '0;
+      end else if (!checks_armed) begin
+        reset_seen <= reset_seen + 4'd1;
       end
     end
+
+    assign checks_armed = reset_seen[3];
 
     active_one_valid_entry: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       !active_q || (((entry_q & (entry_q - 1'b1)) == '0) && ((entry_q & entry_valid) != '0)));
@@ -319,7 +325,7 @@ module fcu_walker #(
       !walk_grant[b] || (walk_request[b] && !blocked));
 
     done_set_on_clear_bit: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
-      !(active_q && set_here) || !done_q[done_chunk[9:2]]);
+      !(active_q && set_here) || !done_q[done_word[b]]);
 
     done_here_matches: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       !active_q || (done_here == done_q[pointer_q]));

@@ -7,6 +7,7 @@ module fcu_axil_regs (
   input  logic             core_clk,
   input  logic             scan_en,
   input  logic             cfg_phase,
+  input  logic             cfg_reset_in_n,
   input  logic             cfg_early_reset_n,
   input  logic             core_early_reset_n,
 
@@ -121,6 +122,18 @@ module fcu_axil_regs (
     reset_n <= cfg_early_reset_n;
   end
 
+  // Response valids fall at the first edge that samples the reset, ahead of
+  // the block's own reset, and stay low through every stage of the reset
+  // pipeline, so that no response from before a reset is shown in or after it.
+  logic reset_stage_n;
+  logic response_reset_n;
+
+  always_ff @(posedge cfg_clk) begin
+    reset_stage_n <= cfg_reset_in_n;
+  end
+
+  assign response_reset_n = cfg_reset_in_n & reset_stage_n & cfg_early_reset_n & reset_n;
+
   always_ff @(posedge core_clk) begin
     core_reset_n <= core_early_reset_n;
   end
@@ -192,7 +205,7 @@ module fcu_axil_regs (
   assign refuse       = write_go & start_written & core_reset_n & !start_allowed;
 
   always_ff @(posedge cfg_clk) begin
-    if (!reset_n) begin
+    if (!response_reset_n) begin
       axi_bvalid <= 1'b0;
     end else if (write_go) begin
       axi_bvalid <= 1'b1;
@@ -334,7 +347,7 @@ module fcu_axil_regs (
   end
 
   always_ff @(posedge cfg_clk) begin
-    if (!reset_n) begin
+    if (!response_reset_n) begin
       axi_rvalid <= 1'b0;
     end else if (read_go) begin
       axi_rvalid <= 1'b1;

@@ -30,6 +30,9 @@ module fcu_clock_divider (
   // cycles after both are seen, which gives the register block three cfg_clk
   // edges to take its reset and lower its handshakes first. The delay is a
   // shift register and not a count, so that it starts known from power-up.
+  // The toggle reset also needs both reset pins asserted in its own cycle,
+  // because a delayed copy alone would restart the extension after a release
+  // that the ports have already seen.
   assign toggle_reset_in_n = core_rst_n | cfg_rst_n;
 
   fcu_reset_sync #(
@@ -44,7 +47,7 @@ module fcu_clock_divider (
     stop_delay <= {stop_delay[4:0], !both_reset_n};
   end
 
-  assign toggle_reset_n = !(&stop_delay);
+  assign toggle_reset_n = !((&stop_delay) && !toggle_reset_in_n);
 
   // --------------------------------------------------------------------------
   // Divide by two

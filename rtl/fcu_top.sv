@@ -159,6 +159,7 @@ module fcu_top (
     .core_clk           (core_clk),
     .scan_en            (scan_en),
     .cfg_phase          (cfg_phase),
+    .cfg_reset_in_n     (cfg_hold_rst_n),
     .cfg_early_reset_n  (regs_reset_n),
     .core_early_reset_n (regs_core_reset_n),
     .axi_awvalid        (axi_awvalid),

@@ -169,16 +169,22 @@ module fcu_scoreboard #(
   // Checks
   // --------------------------------------------------------------------------
 
-  // The checks start after the first reset. In a simulation that powers up
-  // at random values, the synchronized reset can read deasserted before the
-  // reset arrives, and the state behind it is not yet valid.
-  logic checks_armed = 1'b0;
+  // The checks start once the reset has been seen for eight cycles in a row.
+  // In a simulation that powers up at random values, the reset copies can
+  // read asserted for a few cycles before the reset arrives, and the state
+  // behind them is not valid until it has acted.
+  logic [3:0] reset_seen = '0;
+  logic       checks_armed;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
+    if (rst_n) begin
+      reset_seen <= checks_armed ? reset_seen : '0;
+    end else if (!checks_armed) begin
+      reset_seen <= reset_seen + 4'd1;
     end
   end
+
+  assign checks_armed = reset_seen[3];
 
   allocate_free_entry: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !range_valid || !entry_valid[tail]);

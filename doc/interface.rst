@@ -258,9 +258,18 @@ buffer is full, in these cases:
 - an older open range that covers the write's word is not yet the range being
   swept in that bank;
 - the write's word is being read and written back by the sweep;
-- its bank is taken by lookups in every cycle;
+- its bank is taken by a lookup or a write-back in that cycle;
+- the write is read and written back, and its bank holds another read and
+  write-back between its read and its write-back;
 - an older write waits, because writes are placed in order;
-- the write before it went to the same word, for one cycle.
+- an earlier write to the same word has not yet made its last access, and
+  for one cycle after it.
+
+With none of these, a slice accepts one write per cycle. Writes alone in a
+rotation of the four banks are accepted at that rate. A read and write-back
+holds its bank for three cycles, so writes alone that are read and written
+back in one bank are accepted at one in three cycles, and in random banks
+at about one in two.
 
 A lookup never waits. A stream of lookups to one bank in every cycle stops
 the sweep and the writes of that bank until it ends.

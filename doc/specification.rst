@@ -32,7 +32,7 @@ parameter       value  meaning
 ==============  =====  ======================================================
 SB_DEPTH        12     open clear ranges per slice (8 to 24 allowed)
 TRACK_DEPTH     32     outstanding clear commands
-WBUF_DEPTH      4      L2 writes buffered per slice after the order point
+WBUF_DEPTH      6      L2 writes buffered per slice after the order point
 LOOKUP_LATENCY  5      cycles from lookup request to result
 ==============  =====  ======================================================
 
@@ -71,13 +71,17 @@ clock. Each is taken through two registers and distributed from there as
 registered copies, and each unit registers its copy once more, so a reset
 acts on the logic three cycles after it is sampled. Every ready is cleared from a copy one stage
 ahead of the logic behind it, so no port accepts a transfer in the cycle in
-which that logic enters reset.
+which that logic enters reset. The AXI4-Lite response valids fall at the
+edge that samples cfg_rst_n asserted and stay low until the register block's
+own reset has ended.
 
 The divider's enable toggle is reset only while both resets are asserted, so
 a reset of one domain alone neither stops nor speeds cfg_clk. It is reset
 six core_clk cycles after both resets are seen, which gives the register
 block three cfg_clk edges to take its reset and lower its handshakes before
-cfg_clk stops. Nothing from the cfg_clk domain joins the toggle's reset,
+cfg_clk stops, and only in a cycle in which both reset pins are still
+asserted. An overlap of both resets of eight core_clk cycles or fewer
+leaves the toggle running, and the internal resets then end with the pins. Nothing from the cfg_clk domain joins the toggle's reset,
 because that domain has no clock while the toggle is held. When the toggle
 leaves reset, the divider holds both
 internal resets asserted for 12 more core_clk cycles, which gives the
@@ -317,11 +321,16 @@ any range that is not the bank's active     W waits
 range
 ==========================================  ====================================
 
-The check is made in one cycle and registered, and the access follows in the
-next. Between a read and its write-back the word is held: neither the walker
-nor the write unit starts another access to it. A write to the word that the
-previous write placed waits one cycle for the done bit. A write leaves the
-buffer with its last access, so lookups merge it until it has landed.
+The check is made in one cycle and registered in the plan, and the access
+follows in the next. The plan is free again once its first access is
+granted. A write that is read and written back then waits for its
+write-back in its bank's flight register, and its write-back sets the done
+bit. Between a read and its write-back the word is held: neither the walker
+nor the write unit starts another access to it, and the bank starts no
+other read. Lookups merge the writes in the plan and the flight registers
+as they merge the buffer, so a write is seen until it has landed. A write
+waits while an earlier write to its word is in the plan or in a flight
+register, and one cycle more for the done bit.
 
 4.7 Bank arbiter
 ----------------
@@ -408,11 +417,18 @@ LOOKUP_LATENCY is 5 cycles, within the limit of 7.
 ----------
 
 A slice accepts one write per cycle while the write buffer drains as fast.
-The write unit places writes in order, one per cycle at best. A write waits
-while a lookup takes its bank, and a second write to a word is read and
-written back. In the power virus, with lookups to random tiles in every
-cycle, the slice accepts about 0.53 writes per cycle (bench run
-test=workload). This falls short of the full write rate and is an open
+The write unit places writes in order, one per cycle at best, and holds the
+oldest in its plan until its bank grants it. The ready count takes every
+write in the four stages before the order point as already in the buffer,
+so WBUF_DEPTH is 6, the least that keeps ``l2w_ready`` high at one write per
+cycle.
+
+In the power virus, with lookups to random tiles in every cycle, the slice
+accepts 0.67 writes per cycle (bench run test=workload). A lookup takes the
+plan's bank in about a quarter of the cycles and always wins it. In slice 0
+of that run the plan waited in 164 of 499 cycles, for a lookup in 122 of
+them, a write-back in 25, a read and write-back in flight in 9 and the
+walker's turn in 8. This falls short of the full write rate and is an open
 item.
 
 6.4 Bank cost of a read-modify-write

@@ -126,8 +126,8 @@ sampled in every cycle, and the result appears on ``lkp_state`` with
 ``lkp_state_valid`` high exactly LOOKUP_LATENCY = 5 cycles later. A lookup
 has no ready. ``lkp_state_valid`` stays low, and ``lkp_state`` is 0, for a
 lookup whose address is not in the slice's part of the window, for a lookup
-made while the core domain is in reset or BIST runs, and in every cycle with
-no lookup result.
+made while the core domain is in reset (section 5) or BIST runs (section 4.4),
+and in every cycle with no lookup result.
 
 2 Addressing
 ============
@@ -168,7 +168,7 @@ BIST every tile holds 0. After power-up the state is unknown until written.
 The registers are reached through the AXI4-Lite port with 32-bit accesses.
 An access returns SLVERR, and changes nothing, when its address is not in the
 table below or not a multiple of 4, and when it reaches a register marked
-"core" while the core domain is in reset. A write to a read-only register
+"core" during a core reset (section 5). A write to a read-only register
 returns SLVERR. Byte strobes apply to every writable field. The registers
 are listed below.
 
@@ -285,26 +285,40 @@ while BIST runs waits and is accepted after it.
 5 Resets
 ========
 
-Each reset is synchronous to its own clock. Ports accept nothing from the
-third cycle after the first clock edge that samples the reset asserted, and
-accept again from the third cycle after the first edge that samples it
-released. The outcome of a reset of each domain alone is listed below.
+Each reset is synchronous to its own clock and must be held for at least two
+cycles of that clock. The logic takes the reset at the third edge after the
+one that samples it. Results shown before that edge are still given, and work
+in flight at that edge is dropped, transfers taken at the two edges before it
+included. The domain's ports accept nothing from the third cycle after the
+first clock edge that samples the reset asserted, and accept again from the
+third cycle after the first edge that samples it released. The outcome of a
+reset of each domain alone is listed below.
 
-======================  ====================================  ======================================
-event                   core domain                           configuration domain
-======================  ====================================  ======================================
-core_rst_n alone        every clear, write and lookup in      registers keep their values; accesses
-                        flight is dropped without a           to "core" registers return SLVERR
-                        completion; ports accept nothing;     until the core reset has ended
-                        tiles of dropped clears and writes
-                        hold any mix of old and new state,
-                        other tiles keep theirs; BIST stops
-                        with its result lost
-cfg_rst_n alone         traffic continues, judged against     registers return to 0; an access in
-                        the reset values from the cycle        flight is dropped; the port accepts
-                        after the reset                        nothing until the reset has ended
-both                    as core_rst_n alone                   as cfg_rst_n alone
-======================  ====================================  ======================================
+================  ===========================================  ===========================================
+event             core domain                                  configuration domain
+================  ===========================================  ===========================================
+core_rst_n alone  Every clear, write and lookup in flight is   Registers keep their values. An access to a
+                  dropped without a completion, and the ports  core register returns SLVERR when its
+                  accept nothing. Tiles of dropped clears and  ``axi_bvalid`` or ``axi_rvalid`` rises at a
+                  writes hold any mix of old and new state,    core_clk edge from the third after the one
+                  and other tiles keep theirs. BIST stops      that samples core_rst_n asserted to the
+                  with its result lost.                        second after the one that samples it
+                                                               released. STATUS.idle can read 0 until the
+                                                               fifth core_clk edge after that release.
+cfg_rst_n alone   Work in flight continues, and writes and     Registers return to 0. An access in flight
+                  lookups are still accepted. ``cmd_ready``    is dropped, and the port accepts nothing
+                  is low from the core_clk cycle that ends on  until the reset has ended. A BIST start
+                  the second cfg_clk edge after the one that   written before a cfg reset may still run,
+                  samples cfg_rst_n asserted until the one     as STATUS shows.
+                  that ends on the second cfg_clk edge after
+                  the one that samples it released. Work
+                  accepted from the edge that samples the
+                  reset until two core_clk cycles after the
+                  third cfg_clk edge may see the old values
+                  or the reset values. Later work is judged
+                  against the reset values.
+both              As core_rst_n alone.                         As cfg_rst_n alone.
+================  ===========================================  ===========================================
 
 cfg_clk keeps running during a reset of either domain alone. While both
 resets are asserted, cfg_clk stops within 10 core_clk cycles. It restarts

@@ -191,11 +191,13 @@ Every writable field resets to 0 when its domain is reset. Bits outside the
 listed fields read 0 and ignore writes, and a read of BIST_CTRL returns 0.
 STATUS.idle is high when no clear is outstanding and no L2 write is in
 flight in any slice. A clear is outstanding from its acceptance until its
-completion is taken.
+completion is taken. STATUS.idle lags the unit by up to three core_clk
+cycles, and it does not count BIST.
+
 STATUS.bist_done and BIST_FAIL hold the result of the last BIST run until
-the next start. A start written while STATUS.idle is low, or while BIST runs,
-is refused: the write returns SLVERR and STATUS.bist_refused is set until the
-next accepted start.
+the next start or core reset. A start written while STATUS.idle is low, or
+while BIST runs, is refused. The write then returns SLVERR, and
+STATUS.bist_refused is set until the next accepted start or core reset.
 
 The clear-value table, CTRL and WINDOW are read by the core domain in every
 cycle. Software changes them only while STATUS.idle is high. A change made
@@ -276,11 +278,13 @@ this is the open item of the bank-cost target (specification, section 6.4).
 4.4 BIST and traffic
 --------------------
 
-BIST starts only while STATUS.idle is high. While it runs, ``cmd_ready`` and
-``l2w_ready`` are low, and lookups return with ``lkp_state_valid`` low. It
-runs March C- on the 32 SRAMs at once, 2,560 accesses in each bank, and
-takes effect within 16 cycles of the accepted start. A clear offered
-while BIST runs waits and is accepted after it.
+A BIST start is accepted only while STATUS.idle is high. While BIST runs,
+``cmd_ready`` and ``l2w_ready`` are low, and lookups return with
+``lkp_state_valid`` low. It runs March C- on the 32 SRAMs at once, 2,560
+accesses in each bank, and takes effect within 16 cycles of the accepted
+start. Work accepted in those 16 cycles may take effect before BIST, which
+then overwrites it, or after it, and a lookup then may give no result. A
+clear offered while BIST runs waits and is accepted after it.
 
 5 Resets
 ========

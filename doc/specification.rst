@@ -211,6 +211,7 @@ idle             out  1      no write in flight and no open range
 bist_start       in   1      one-cycle start pulse
 bist_busy        out  1
 bist_fail        out  4      fail flag of each bank, held until the next start
+                             or core reset
 scan_en          in   1
 scan_in          in   2
 scan_out         out  2
@@ -369,8 +370,9 @@ fcu_mbist runs March C- on the four banks in parallel: ascending w0;
 ascending r0, w1; ascending r1, w0; descending r0, w1; descending r1, w0;
 ascending r0. The data backgrounds are all zeros and all ones. A bank's fail
 flag is set at the first mismatch. BIST takes the banks through the fcu_sram
-multiplexers, and every tile holds 0 afterwards. The top starts BIST only
-while every slice is idle and no clear is outstanding.
+multiplexers, and every tile holds 0 afterwards. Lookups accepted from two
+cycles before ``bist_start`` until BIST ends give no result. The top accepts a
+start only while STATUS.idle is high (interface description, section 4.4).
 
 4.10 Clock gating
 -----------------

@@ -97,7 +97,7 @@ cpl_data[7:0]   status      0x00 done, 0x01 clear value not in the table
 
 A command with status 0x01 changes no tile. A command of count 0, or one whose
 range lies wholly outside the window, changes no tile and completes with
-status 0x00.
+status 0x00, or 0x01 when its value is not in the table.
 
 1.3 L2 partial write
 --------------------

@@ -159,8 +159,8 @@ Its last local tile is
 - {last[17:8] - 1, 1111} when last[7:4] < k, empty if this is below 0.
 
 The subrange is also empty when its first local tile exceeds its last. A
-clear aligned to 256 KB covers four whole words of every slice per 64 KB
-and gives each slice a subrange of whole words.
+clear aligned to 256 KB covers one whole word in each bank of every slice per
+256 KB and gives each slice a subrange of whole words.
 
 3.4 Completion
 --------------
@@ -193,7 +193,7 @@ core_rst_n       in   1      registered copy of the top's core reset
 slice_id         in   3      slice number, tied at the top
 cfg_window       in   14     WINDOW.base
 cfg_unit         in   1      CTRL.unit
-sub_valid        in   1      subrange of an accepted clear
+sub_valid        in   1      non-empty subrange of an accepted clear
 sub_first        in   14     first local tile
 sub_last         in   14     last local tile
 sub_code         in   4      state code, 8 to 15
@@ -216,6 +216,9 @@ scan_en          in   1
 scan_in          in   2
 scan_out         out  2
 ===============  ===  =====  =================================================
+
+At most SB_DEPTH subranges are open at a slice, and one may be sent in the
+cycle of a ``ret_valid``, in the entry that it frees.
 
 4.2 Units
 ---------

@@ -400,9 +400,10 @@ ends on the first stage of a reset register.
 6.1 Sweep
 ---------
 
-An aligned clear gives each bank one whole word per cycle, so a slice clears
-64 tiles per cycle with no other traffic. A full-window clear takes 256
-cycles per slice.
+With no other traffic, an aligned clear gives each bank one whole word per
+cycle, so a slice clears 64 tiles per cycle. A full-window clear takes 256
+cycles per slice, and an aligned clear of n words per bank completes within
+n + 10 cycles of its acceptance.
 
 6.2 Lookup latency
 ------------------
@@ -415,8 +416,9 @@ LOOKUP_LATENCY is 5 cycles, within the limit of 7.
 A slice accepts one write per cycle while the write buffer drains as fast.
 The write unit places writes in order, one per cycle at best. A write waits
 while a lookup takes its bank, and a second write to a word is read and
-written back. In the power virus, with lookups to random tiles in every
-cycle, the slice accepts about 0.53 writes per cycle (bench run
+written back. In the power virus, with a write offered and a lookup made to
+random tiles of the slice in every cycle during a full-window aligned clear,
+the slice accepts about 0.53 writes per cycle (bench run
 test=workload). This falls short of the full write rate and is an open
 item.
 

@@ -59,7 +59,7 @@ S2    A lookup cannot see an accepted clear whose       serious   A clear is acc
 S3    A lookup returns old state while an older write   serious   The lookup merges every buffered older write and  test=order (lookups every cycle
       waits in the buffer behind lookups or a clear               the write in the last stage (4.8)                 to a bank while a write waits),
                                                                                                                     pipeline model
-S4    cfg_clk does not toggle while both resets are     serious   Both internal resets held for 8 core cycles      test=reset_both, four-state
+S4    cfg_clk does not toggle while both resets are     serious   Both internal resets held for 12 core cycles      test=reset_both, four-state
       asserted, so the register block is not reset                after the divider's toggle leaves reset (2.2)     simulation
       when both are released together
 D1    The plan's four-entry subrange queue and clear    minor     Replaced by the reservation count and the fixed   test=order, message model

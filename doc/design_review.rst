@@ -17,14 +17,14 @@ or flow run that covers it. Bench runs are named by their plusargs.
 ====  ================================================  ========  ================================================  ==============================
 id    failing case                                      severity  fix                                               covered by
 ====  ================================================  ========  ================================================  ==============================
-R1    Writes accepted in the cycles around a clear's    serious   Order by position: subranges reach the           test=order (writes and lookups
+R1    Writes accepted in the cycles around a clear's    serious   Order by position: subranges reach the            test=order (writes and lookups
       acceptance reach the slice before the clear's               scoreboard at a fixed latency, and writes pass    in cycles 0 to 3 after a
-      subrange, land, and are then overwritten by the             the same number of stages to the order point     clear), pipeline model
+      subrange, land, and are then overwritten by the             the same number of stages to the order point      clear), pipeline model
       walker                                                      (specification 4.3)
 R2    A write held behind range R1 is still held by a   serious   Age mask taken at the order point, and a write    test=order (two overlapping
       younger range R2 and lands after it                         is compared only with older ranges (4.3, 4.6)     clears, write between),
                                                                                                                     pipeline model
-R3    Read-modify-writes of one word by the walker and  serious   Word hold between read and write-back, and the   test=partial, pipeline model
+R3    Read-modify-writes of one word by the walker and  serious   Word hold between read and write-back, and the    test=partial, pipeline model
       a write interleave and undo each other                      walker waits for older writes to the word (4.5,
                                                                   4.6)
 R4    A walker that writes four banks in lockstep       serious   One pointer per bank, write unit and walker       test=workload (every virus

@@ -67,14 +67,14 @@ those of the top, and chains 2s+2 and 2s+3 are those of slice s.
 A clear command sets every tile of a range of the render-target window to
 one entry of the clear-value table. Its fields are listed below.
 
-==============  ==========  =================================================
-bits            field       meaning
-==============  ==========  =================================================
-cmd_data[95:88] tag         returned with the completion
-cmd_data[87:56] value       clear value, looked up in the clear-value table
-cmd_data[55:24] base        first tile address of the range
-cmd_data[23:0]  count       number of tiles in the range
-==============  ==========  =================================================
+===============  ==========  =================================================
+bits             field       meaning
+===============  ==========  =================================================
+cmd_data[95:88]  tag         returned with the completion
+cmd_data[87:56]  value       clear value, looked up in the clear-value table
+cmd_data[55:24]  base        first tile address of the range
+cmd_data[23:0]   count       number of tiles in the range
+===============  ==========  =================================================
 
 The clear value is compared with the eight table entries, and the lowest
 matching index i gives the state code 8 + i. The range is base to
@@ -172,20 +172,20 @@ table below or not a multiple of 4, and when it reaches a register marked
 returns SLVERR. Byte strobes apply to every writable field. The registers
 are listed below.
 
-=======  ==============  ====  ===  ==============================================
-offset   name            kind  dom  fields
-=======  ==============  ====  ===  ==============================================
-0x000    CTRL            rw    cfg  [0] unit: this unit's value of T[7]
-0x004    WINDOW          rw    cfg  [13:0] base: the window, T[31:18]
-0x008    STATUS          ro    core [0] idle, [1] bist_busy, [2] bist_done,
-                                    [3] bist_refused
-0x00C    BIST_CTRL       wo    core [0] start: write 1 to start BIST
-0x010    BIST_FAIL       ro    core [31:0] fail flag of each macro, bit 4s+b for
-                                    slice s, bank b
-0x020    CLEAR_VALUE0    rw    cfg  [31:0] clear-value table entry 0
-...      ...             ...   ...  ...
-0x03C    CLEAR_VALUE7    rw    cfg  [31:0] clear-value table entry 7
-=======  ==============  ====  ===  ==============================================
+=======  ==============  ====  ====  ==============================================
+offset   name            kind  dom   fields
+=======  ==============  ====  ====  ==============================================
+0x000    CTRL            rw    cfg   [0] unit: this unit's value of T[7]
+0x004    WINDOW          rw    cfg   [13:0] base: the window, T[31:18]
+0x008    STATUS          ro    core  [0] idle, [1] bist_busy, [2] bist_done,
+                                     [3] bist_refused
+0x00C    BIST_CTRL       wo    core  [0] start: write 1 to start BIST
+0x010    BIST_FAIL       ro    core  [31:0] fail flag of each macro, bit 4s+b for
+                                     slice s, bank b
+0x020    CLEAR_VALUE0    rw    cfg   [31:0] clear-value table entry 0
+...      ...             ...   ...   ...
+0x03C    CLEAR_VALUE7    rw    cfg   [31:0] clear-value table entry 7
+=======  ==============  ====  ====  ==============================================
 
 Every writable field resets to 0 when its domain is reset. Bits outside the
 listed fields read 0 and ignore writes, and a read of BIST_CTRL returns 0.

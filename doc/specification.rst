@@ -163,8 +163,8 @@ Its last local tile is
 - {last[17:8] - 1, 1111} when last[7:4] < k, empty if this is below 0.
 
 The subrange is also empty when its first local tile exceeds its last. A
-clear aligned to 256 KB covers four whole words of every slice per 64 KB
-and gives each slice a subrange of whole words.
+clear aligned to 256 KB covers one whole word in each bank of every slice per
+256 KB and gives each slice a subrange of whole words.
 
 3.4 Completion
 --------------
@@ -197,7 +197,7 @@ core_rst_n       in   1      registered copy of the top's core reset
 slice_id         in   3      slice number, tied at the top
 cfg_window       in   14     WINDOW.base
 cfg_unit         in   1      CTRL.unit
-sub_valid        in   1      subrange of an accepted clear
+sub_valid        in   1      non-empty subrange of an accepted clear
 sub_first        in   14     first local tile
 sub_last         in   14     last local tile
 sub_code         in   4      state code, 8 to 15
@@ -215,10 +215,14 @@ idle             out  1      no write in flight and no open range
 bist_start       in   1      one-cycle start pulse
 bist_busy        out  1
 bist_fail        out  4      fail flag of each bank, held until the next start
+                             or core reset
 scan_en          in   1
 scan_in          in   2
 scan_out         out  2
 ===============  ===  =====  =================================================
+
+At most SB_DEPTH subranges are open at a slice, and one may be sent in the
+cycle of a ``ret_valid``, in the entry that it frees.
 
 4.2 Units
 ---------
@@ -378,8 +382,9 @@ fcu_mbist runs March C- on the four banks in parallel: ascending w0;
 ascending r0, w1; ascending r1, w0; descending r0, w1; descending r1, w0;
 ascending r0. The data backgrounds are all zeros and all ones. A bank's fail
 flag is set at the first mismatch. BIST takes the banks through the fcu_sram
-multiplexers, and every tile holds 0 afterwards. The top starts BIST only
-while every slice is idle and no clear is outstanding.
+multiplexers, and every tile holds 0 afterwards. Lookups accepted from two
+cycles before ``bist_start`` until BIST ends give no result. The top accepts a
+start only while STATUS.idle is high (interface description, section 4.4).
 
 4.10 Clock gating
 -----------------
@@ -404,9 +409,10 @@ ends on the first stage of a reset register.
 6.1 Sweep
 ---------
 
-An aligned clear gives each bank one whole word per cycle, so a slice clears
-64 tiles per cycle with no other traffic. A full-window clear takes 256
-cycles per slice.
+With no other traffic, an aligned clear gives each bank one whole word per
+cycle, so a slice clears 64 tiles per cycle. A full-window clear takes 256
+cycles per slice, and an aligned clear of n words per bank completes within
+n + 10 cycles of its acceptance.
 
 6.2 Lookup latency
 ------------------
@@ -423,7 +429,8 @@ write in the four stages before the order point as already in the buffer,
 so WBUF_DEPTH is 6, the least that keeps ``l2w_ready`` high at one write per
 cycle.
 
-In the power virus, with lookups to random tiles in every cycle, the slice
+In the power virus, with a write offered and a lookup made to random tiles
+of the slice in every cycle during a full-window aligned clear, the slice
 accepts 0.67 writes per cycle (bench run test=workload). A lookup takes the
 plan's bank in about a quarter of the cycles and always wins it. In slice 0
 of that run the plan waited in 164 of 499 cycles, for a lookup in 122 of

@@ -320,23 +320,24 @@ core_rst_n alone  Every clear, write and lookup in flight is   Registers keep th
                                                                fifth core_clk edge after that release.
 cfg_rst_n alone   Work in flight continues, and writes and     Registers return to 0. An access in flight
                   lookups are still accepted. ``cmd_ready``    is dropped, and the port accepts nothing
-                  is low from the core_clk cycle that ends on  until the reset has ended. A BIST start
-                  the second cfg_clk edge after the one that   written before a cfg reset may still run,
-                  samples cfg_rst_n asserted until the one     as STATUS shows.
-                  that ends on the second cfg_clk edge after
-                  the one that samples it released. Work
-                  accepted from the edge that samples the
-                  reset until two core_clk cycles after the
+                  is low from the core_clk cycle that ends on  until the reset has ended. ``axi_bvalid``
+                  the second cfg_clk edge after the one that   and ``axi_rvalid`` fall at the edge that
+                  samples cfg_rst_n asserted until the one     samples cfg_rst_n asserted and stay low
+                  that ends on the second cfg_clk edge after   until then, so no response of an access
+                  the one that samples it released. Work       from before the reset is given. A BIST
+                  accepted from the edge that samples the      start written before a cfg reset may
+                  reset until two core_clk cycles after the    still run, as STATUS shows.
                   third cfg_clk edge may see the old values
                   or the reset values. Later work is judged
                   against the reset values.
 both              As core_rst_n alone.                         As cfg_rst_n alone.
 ================  ===========================================  ===========================================
 
-cfg_clk keeps running during a reset of either domain alone. While both
-resets are asserted, cfg_clk stops within 10 core_clk cycles. It restarts
-when either ends, and the unit then holds both domains in reset for 12 more
-core_clk cycles, so that the configuration domain sees six cfg_clk edges in
-reset. The AXI4-Lite master must keep its valid signals low until then,
+cfg_clk keeps running during a reset of either domain alone. Once both
+resets have been sampled asserted together at nine core_clk edges, cfg_clk
+stops. It restarts when either ends, and the unit then holds both domains in
+reset for 12 more core_clk cycles, so that the configuration domain sees six
+cfg_clk edges in reset. A shorter overlap leaves cfg_clk running, and each
+domain then leaves reset with its own pin. The AXI4-Lite master must keep its valid signals low until then,
 because after power-up the register block has had no clock edge. After both resets are released together, the ports accept again within
 24 core_clk cycles.

@@ -24,6 +24,10 @@ module fcu_bank_arbiter (
   input  logic [3:0]  write_bits,
   output logic        write_grant,
   output logic        write_writeback,
+  output logic [7:0]  held_word,
+  output logic [3:0]  held_tile,
+  output logic [3:0]  held_state,
+  output logic [3:0]  held_bits,
 
   // walker
   input  logic        walk_active,
@@ -165,6 +169,11 @@ module fcu_bank_arbiter (
       hold_data[t*4 +: 4] <= base;
     end
   end
+
+  assign held_word  = hold_word;
+  assign held_tile  = hold_tile;
+  assign held_state = hold_state;
+  assign held_bits  = hold_bits;
 
   // --------------------------------------------------------------------------
   // Bank pins

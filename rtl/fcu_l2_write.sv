@@ -73,6 +73,12 @@ module fcu_l2_write #(
   input  logic [3:0]                          write_grant,
   input  logic [3:0]                          write_writeback,
 
+  // write held by each bank between read and write-back
+  input  logic [3:0][7:0]                     held_word,
+  input  logic [3:0][3:0]                     held_tile,
+  input  logic [3:0][3:0]                     held_state,
+  input  logic [3:0][3:0]                     held_bits,
+
   output logic                                busy
 );
 
@@ -301,7 +307,6 @@ module fcu_l2_write #(
   logic                placeable;
   logic [3:0]          flight_valid;
   logic [3:0]          flight_done;
-  logic [3:0][13:0]    flight_tile;
 
   assign check_chunk = queue_tile[1][13:4];
   assign check_bank  = check_chunk[1:0];
@@ -324,7 +329,7 @@ module fcu_l2_write #(
   // its read and write-back, and one cycle more, because the done bit that
   // the earlier write sets is seen only then.
   assign same_word = (plan_valid && (plan_tile[13:4] == check_chunk))
-                   || (flight_valid[check_bank] && (flight_tile[check_bank][13:6] == check_word));
+                   || (flight_valid[check_bank] && (held_word[check_bank] == check_word));
 
   assign check_mask = ((check_word == first_word[check_bank]) ? tiles_from(low_tile[check_bank]) : 16'hffff)
                     & ((check_word == last_word[check_bank]) ? tiles_to(high_tile[check_bank]) : 16'hffff);
@@ -404,17 +409,14 @@ module fcu_l2_write #(
   // --------------------------------------------------------------------------
 
   // The arbiter holds one read-modify-write per bank, so one register per
-  // bank is enough. The entries are older than the plan, and no two of them
-  // share a word.
+  // bank is enough, and the word, tile and bits are those that the bank
+  // holds. The entries are older than the plan, and no two of them share a
+  // word.
   for (genvar b = 0; b < 4; b++) begin : g_flight
     logic                load;
     logic                valid_q;
     logic                done_q;
-    logic                flight_clk;
     logic                flight_age_clk;
-    logic [13:0]         tile_q;
-    logic [3:0]          state_q;
-    logic [3:0]          bits_q;
     logic [SB_DEPTH-1:0] age_q;
 
     assign load = launch && (plan_bank == 2'(b));
@@ -436,13 +438,6 @@ module fcu_l2_write #(
       end
     end
 
-    fcu_clock_gate u_flight_gate (
-      .clk         (clk),
-      .enable      (load),
-      .test_enable (scan_en),
-      .gated_clk   (flight_clk)
-    );
-
     fcu_clock_gate u_flight_age_gate (
       .clk         (clk),
       .enable      (load || (|retire)),
@@ -450,24 +445,17 @@ module fcu_l2_write #(
       .gated_clk   (flight_age_clk)
     );
 
-    always_ff @(posedge flight_clk) begin
-      tile_q  <= plan_tile;
-      state_q <= plan_state;
-      bits_q  <= plan_bits;
-    end
-
     always_ff @(posedge flight_age_clk) begin
       age_q <= (load ? plan_age : age_q) & ~retire;
     end
 
     assign flight_valid[b] = valid_q;
     assign flight_done[b]  = done_q;
-    assign flight_tile[b]  = tile_q;
 
     assign buffer_valid[b] = valid_q;
-    assign buffer_tile[b]  = tile_q;
-    assign buffer_state[b] = state_q;
-    assign buffer_bits[b]  = bits_q;
+    assign buffer_tile[b]  = {held_word[b], 2'(b), held_tile[b]};
+    assign buffer_state[b] = held_state[b];
+    assign buffer_bits[b]  = held_bits[b];
     assign buffer_age[b]   = age_q;
   end
 
@@ -505,7 +493,7 @@ module fcu_l2_write #(
 
     assign single       = complete && !plan_read && plan_done && (plan_bank == 2'(b));
     assign done_set[b]  = single || (flight_valid[b] && flight_done[b] && write_writeback[b]);
-    assign done_word[b] = single ? plan_tile[13:6] : flight_tile[b][13:6];
+    assign done_word[b] = single ? plan_tile[13:6] : held_word[b];
   end
 
   // --------------------------------------------------------------------------

@@ -150,6 +150,8 @@ module fcu_slice #(
   logic [3:0][3:0]                     high_tile;
   logic [3:0][255:0]                   done;
 
+  // Writes between read and write-back are left out, because their bank
+  // holds the word until the write-back.
   fcu_walker #(
     .SB_DEPTH   (SB_DEPTH),
     .WBUF_DEPTH (WBUF_DEPTH)
@@ -163,9 +165,9 @@ module fcu_slice #(
     .entry_code     (entry_code),
     .bank_flag      (bank_flag),
     .finish         (finish),
-    .buffer_valid   (buffer_valid),
-    .buffer_tile    (buffer_tile),
-    .buffer_age     (buffer_age),
+    .buffer_valid   (buffer_valid[WBUF_DEPTH+4:4]),
+    .buffer_tile    (buffer_tile[WBUF_DEPTH+4:4]),
+    .buffer_age     (buffer_age[WBUF_DEPTH+4:4]),
     .done_set       (done_set),
     .done_word      (done_word),
     .walk_active    (walk_active),
@@ -206,6 +208,10 @@ module fcu_slice #(
   logic [3:0]       write_bits;
   logic [3:0]       write_grant;
   logic [3:0]       write_writeback;
+  logic [3:0][7:0]  held_word;
+  logic [3:0][3:0]  held_tile;
+  logic [3:0][3:0]  held_state;
+  logic [3:0][3:0]  held_bits;
   logic             write_busy;
 
   fcu_l2_write #(
@@ -262,6 +268,10 @@ module fcu_slice #(
     .write_bits        (write_bits),
     .write_grant       (write_grant),
     .write_writeback   (write_writeback),
+    .held_word         (held_word),
+    .held_tile         (held_tile),
+    .held_state        (held_state),
+    .held_bits         (held_bits),
     .busy              (write_busy)
   );
 
@@ -368,6 +378,10 @@ module fcu_slice #(
       .write_bits      (write_bits),
       .write_grant     (write_grant[b]),
       .write_writeback (write_writeback[b]),
+      .held_word       (held_word[b]),
+      .held_tile       (held_tile[b]),
+      .held_state      (held_state[b]),
+      .held_bits       (held_bits[b]),
       .walk_active     (walk_active[b]),
       .walk_request    (walk_request[b]),
       .walk_read       (walk_read[b]),

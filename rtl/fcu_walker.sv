@@ -19,10 +19,10 @@ module fcu_walker #(
   input  logic [3:0][SB_DEPTH-1:0]            bank_flag,
   output logic [3:0][SB_DEPTH-1:0]            finish,
 
-  // writes after the order point
-  input  logic [WBUF_DEPTH+4:0]               buffer_valid,
-  input  logic [WBUF_DEPTH+4:0][13:0]         buffer_tile,
-  input  logic [WBUF_DEPTH+4:0][SB_DEPTH-1:0] buffer_age,
+  // buffered and planned writes
+  input  logic [WBUF_DEPTH:0]                 buffer_valid,
+  input  logic [WBUF_DEPTH:0][13:0]           buffer_tile,
+  input  logic [WBUF_DEPTH:0][SB_DEPTH-1:0]   buffer_age,
 
   // done bits placed by the write unit
   input  logic [3:0]                          done_set,
@@ -101,7 +101,7 @@ module fcu_walker #(
     logic                whole;
     logic                at_first;
     logic [15:0]         mask;
-    logic [WBUF_DEPTH+4:0] older_write;
+    logic [WBUF_DEPTH:0] older_write;
     logic                blocked;
     logic                advance;
     logic                finish_here;
@@ -111,7 +111,7 @@ module fcu_walker #(
 
     // older write to this word still buffered
 
-    for (genvar k = 0; k <= WBUF_DEPTH + 4; k++) begin : g_older
+    for (genvar k = 0; k <= WBUF_DEPTH; k++) begin : g_older
       logic [9:0]          chunk;
       logic [SB_DEPTH-1:0] age;
 

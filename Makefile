@@ -46,6 +46,27 @@ coverage:
 	signoff run signoff/fcu_top.toml --only coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/test/coverage
 
 # --------------------------------------------------------------------------
+# Write waits in the power virus (outside CI)
+# --------------------------------------------------------------------------
+# The bench's workload run with counters bound into every write unit and
+# bank arbiter, for the causes that specification 6.3 gives.
+WAITS_DIR   = $(BUILD)/write_waits
+WAITS_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))' \
+                < designs/fcu_top.json)
+
+.PHONY: write-waits
+write-waits:
+	@mkdir -p $(WAITS_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  --top-module fcu_tb -Itb -Irtl --Mdir $(WAITS_DIR)/obj -o bench -j 4 \
+	  tb/models/*.sv $(WAITS_FILES) tb/fcu_tb_pkg.sv tb/fcu_ref_model.sv tb/fcu_tb.sv tb/fcu_write_waits.sv \
+	  > $(WAITS_DIR)/build.log
+	$(WAITS_DIR)/obj/bench +verilator+seed+1 +test=workload +period_ns=0.943 > $(WAITS_DIR)/run.log
+	grep -q '^FIGURE virus_write_accept_rate' $(WAITS_DIR)/run.log
+	test $$(grep -c '^WAITS .*u_write_waits' $(WAITS_DIR)/run.log) -eq 40
+	grep -h '^FIGURE virus_write_accept_rate\|^WAITS' $(WAITS_DIR)/run.log
+
+# --------------------------------------------------------------------------
 # SRAM view for power: the Liberty view without its power tables
 # --------------------------------------------------------------------------
 

@@ -432,10 +432,12 @@ cycle.
 In the power virus, with a write offered and a lookup made to random tiles
 of the slice in every cycle during a full-window aligned clear, the slice
 accepts 0.67 writes per cycle (bench run test=workload). A lookup takes the
-plan's bank in about a quarter of the cycles and always wins it. In slice 0
-of that run the plan waited in 164 of 499 cycles, for a lookup in 122 of
-them, a write-back in 25, a read and write-back in flight in 9 and the
-walker's turn in 8. This falls short of the full write rate and is an open
+plan's bank in about a quarter of the cycles and always wins it. Over the
+eight slices of that run (``make write-waits``) the plan waited for its
+bank in 1,304 of 4,032 slice cycles, for a lookup in 989 of them, a
+write-back in 207, a read and write-back in flight in 57 and the walker's
+turn in 52. No write waited for an older range, and 8 waited for an earlier
+write to their word. This falls short of the full write rate and is an open
 item.
 
 6.4 Bank cost of a read-modify-write

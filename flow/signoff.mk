@@ -33,6 +33,18 @@ slice-publish: slice-eco2
 	  cmp -s $$view $(SLICE_VIEWS_FINAL)/$$(basename $$view) || cp -v $$view $(SLICE_VIEWS_FINAL)/; \
 	done
 
+# Mean register latency of the final slice at SS, which the top's
+# config_backend.mk takes as SLICE_CLOCK_LATENCY.
+.PHONY: slice-latency
+slice-latency:
+	$(MAKE) --no-print-directory -f $(SLICE_MAKEFILE) $(ECO2_SETTINGS) slice-latency-run
+
+.PHONY: slice-latency-run
+slice-latency-run:
+	$(SLICE_ECO_ORFS) run CORNERS=slow RUN_SCRIPT=$(abspath $(SLICE_DIR)/latency.tcl) \
+	  RUN_LOG_NAME_STEM=latency_slow
+	grep -h 'FLW-0622' $(SLICE_WORK)/logs/asap7/fcu_slice/eco2/latency_slow.log
+
 # --------------------------------------------------------------------------
 # Sign-off of both levels and the project's scripts
 # --------------------------------------------------------------------------

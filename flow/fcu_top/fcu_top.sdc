@@ -38,7 +38,10 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   # The flow leaves scan_en free, so that the shift paths between scan
   # flops also get hold repair. scan_en switches only at the 10 ns scan
   # clock, so it must reach every scan flop and slice within half of that
-  # period, and not within one core_clk cycle. Sign-off times it in shift.
+  # period, and not within one core_clk cycle. Sign-off and flat timing
+  # hold scan_en constant in both modes (0 above, 1 in fcu_top_shift.sdc)
+  # and time none of its paths, so this bound, which only the flow and its
+  # ECOs read, is the only one it has.
   set_max_delay 5000 -from [get_ports scan_en]
 }
 

@@ -93,9 +93,13 @@ ci-flow:
 	signoff run signoff/fcu_top.toml --early $(TOP_RUN)/1_2_yosys.v -j 4 --out $(BUILD)/test/fcu_top_early \
 	  -D top_run=$(TOP_RUN) -D slice_views=$(SLICE_VIEWS)
 
+# Each check runs whatever the verdict of the one before, and the target
+# fails at the end if any check failed.
+CI_CHECKS = xcheck scan-shift vt-share checks-faults formal
+
 ci-checks:
-	$(MAKE) --no-print-directory xcheck
-	$(MAKE) --no-print-directory scan-shift
-	$(MAKE) --no-print-directory vt-share
-	$(MAKE) --no-print-directory checks-faults
-	$(MAKE) --no-print-directory formal
+	@failed=""; \
+	for check in $(CI_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci-checks failed:$$failed"; exit 1; fi

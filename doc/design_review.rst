@@ -59,9 +59,10 @@ S2    A lookup cannot see an accepted clear whose       serious   A clear is acc
 S3    A lookup returns old state while an older write   serious   The lookup merges every buffered older write and  test=order (lookups every cycle
       waits in the buffer behind lookups or a clear               the write in the last stage (4.8)                 to a bank while a write waits),
                                                                                                                     pipeline model
-S4    cfg_clk does not toggle while both resets are     serious   Both internal resets held for 8 core cycles      test=reset_both, four-state
-      asserted, so the register block is not reset                after the divider's toggle leaves reset (2.2)     simulation
-      when both are released together
+S4    cfg_clk does not toggle while both resets are     serious   Both internal resets held for 12 core cycles      test=reset_both; the
+      asserted, so the register block is not reset                after the divider's toggle leaves reset (2.2)     four-state run of D3, in which
+      when both are released together                                                                               the register block takes its
+                                                                                                                    reset after the release
 D1    The plan's four-entry subrange queue and clear    minor     Replaced by the reservation count and the fixed   test=order, message model
       strobe let a clear's subrange arrive at any                 order point (S1, S2)
       time, which the strobe and placeholder had to
@@ -77,10 +78,17 @@ M2    A write checked in the cycle in which its bank    serious   Such a write i
       finishes a range lands after the next range has             done bit (specification 4.5)                      (done bit handover)
       become active, and its done bit makes that range
       skip the word
-D3    The divider's toggle waited for a cfg_clk reset   serious   The toggle resets from both raw resets, six core  four-state run on the netlist,
-      copy, which has no clock while the toggle is                cycles after they are seen, so the register       test=reset_both
-      held, so a gate-level power-up never left X                 block has its reset before cfg_clk stops
-                                                                  (specification 2.2)
+D3    The divider's toggle waited for a cfg_clk reset   serious   The toggle resets from both raw resets, six core  test=reset_both; four-state
+      copy, which has no clock while the toggle is                cycles after they are seen, so the register       run (xcheck) of the top's
+      held, so a gate-level power-up never left X                 block has its reset before cfg_clk stops          netlist with the slice's, on
+                                                                  (specification 2.2)                               both final netlists in make
+                                                                                                                    signoff (not yet run) and on
+                                                                                                                    the synthesized top with the
+                                                                                                                    placed slice in CI. Open: in
+                                                                                                                    CI the AXI readies are unknown
+                                                                                                                    from cycle 8 until after the
+                                                                                                                    release at cycle 16, before
+                                                                                                                    the register block's reset
 ====  ================================================  ========  ================================================  ==============================
 
 Rows R1 to R12 come from the review of the plan, rows S1 to S4 from a second

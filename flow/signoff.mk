@@ -54,7 +54,8 @@ signoff: sram-views
 	@$(call signoff_step,flat_ir,$(MAKE) --no-print-directory flat-ir flat-ir-record \
 	  IR_SLICE=$(SLICE_VIEWS_FINAL) IR_TOP_ODB=$(TOP_FINAL_RUN)/6_final.odb IR_TOP_SPEF=$(TOP_FINAL_RUN)/6_final.spef)
 	@$(call signoff_step,sram_power,$(MAKE) --no-print-directory sram-power IR_SLICE=$(SLICE_VIEWS_FINAL))
-	@$(call signoff_step,xcheck,scripts/xcheck $(SLICE_VIEWS_FINAL)/6_final.odb --out $(SIGNOFF_LOG)/xcheck)
+	@$(call signoff_step,xcheck,scripts/xcheck $(SLICE_VIEWS_FINAL)/6_final.odb $(TOP_FINAL_RUN)/6_final.odb \
+	  --out $(SIGNOFF_LOG)/xcheck)
 	@$(call signoff_step,scan_shift,scripts/scan_shift $(TOP_FINAL_RUN)/6_final.odb \
 	  --block $(SLICE_VIEWS_FINAL)/6_final.odb --out $(SIGNOFF_LOG)/scan_shift)
 	@$(call signoff_step,scan_shift_slice,scripts/scan_shift $(SLICE_VIEWS_FINAL)/6_final.odb \

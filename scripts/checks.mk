@@ -4,8 +4,9 @@
 
 CHECKS_OUT      := build/checks
 CHECKS_SLICE_DB ?= build/orfs/results/asap7/fcu_slice/base/3_place.odb
+CHECKS_TOP_V    ?= $(TOP_RUN)/1_2_yosys.v
 
-XCHECK_NETLIST  ?= $(CHECKS_SLICE_DB)
+XCHECK_NETLIST  ?= $(CHECKS_SLICE_DB) $(CHECKS_TOP_V)
 SCAN_NETLIST    ?= $(CHECKS_SLICE_DB)
 SCAN_BLOCKS     ?=
 VT_DESIGN       ?= $(CHECKS_SLICE_DB)
@@ -13,7 +14,12 @@ VT_DESIGN       ?= $(CHECKS_SLICE_DB)
 # --------------------------------------------------------------------------
 # Checks
 # --------------------------------------------------------------------------
-# xcheck runs the RTL and then fcu_top with each netlist in XCHECK_NETLIST.
+# xcheck runs the RTL, fcu_top's RTL with the slice netlist, and the top
+# netlist with the slice netlist. In CI these are the placed slice and the
+# top synthesized against its abstract, the only top netlist that CI builds.
+# That netlist has the top's divider, reset registers and register block as
+# gates, but not its scan flops, clock tree, repair buffers or ECOs, which
+# only the final netlist in make signoff has.
 # A top netlist or database in SCAN_NETLIST needs the slice's in SCAN_BLOCKS.
 .PHONY: xcheck scan-shift vt-share checks
 checks: xcheck scan-shift vt-share
@@ -40,6 +46,12 @@ checks-faults:
 	   > $(CHECKS_FAULT_LOG)/xcheck_lost_reset.log 2>&1; then \
 	  echo "xcheck passed with fault lost_reset"; exit 1; fi
 	@grep -m 3 'XCHECK cycle' $(CHECKS_FAULT_LOG)/xcheck_lost_reset.log
+	@if scripts/xcheck $(XCHECK_NETLIST) --fault divider_unreset --out $(CHECKS_FAULT_LOG)/xcheck_netlist \
+	   > $(CHECKS_FAULT_LOG)/xcheck_divider_unreset.log 2>&1; then \
+	  echo "xcheck passed with fault divider_unreset"; exit 1; fi
+	@grep -m 1 '^fault divider_unreset' $(CHECKS_FAULT_LOG)/xcheck_divider_unreset.log
+	@grep -m 1 -E 'XCHECK cycle [0-9]+: cfg_phase is x' $(CHECKS_FAULT_LOG)/xcheck_divider_unreset.log
+	@grep -m 1 'unknown in the last' $(CHECKS_FAULT_LOG)/xcheck_divider_unreset.log
 	@for fault in cut_si se_low; do \
 	  if scripts/scan_shift $(SCAN_NETLIST) $(foreach block,$(SCAN_BLOCKS),--block $(block)) \
 	     --fault $$fault --out $(CHECKS_FAULT_LOG)/scan_shift_$$fault \

@@ -123,6 +123,21 @@ ports, which a second proof shows that the top keeps at all eight slices
   failed on every final-netlist test of run T8 at one seed (seed 2,
   subrange_not_empty at 2,000 ps), while runs T6 and T8 before its third
   ECO pass passed it. Mending it changes the frozen RTL;
+- the four-state run of the top's netlist with the slice's fails.
+  `make signoff` runs it on both final netlists, which have not been run
+  yet (run M1 ran the slice's final netlist in the top's RTL only), and
+  CI on the top's synthesized netlist with the placed slice. On that
+  pair (`make xcheck` after `make ci-flow`) the AXI4-Lite readies are
+  unknown from cycle 8 to cycle 24 with the RTL of commit 40f3d24, and
+  to cycle 21 with that of commit badce86, where the bench wants them
+  known from cycle 8 and both resets are released at cycle 16. The
+  divider's enable powers up unknown, so cfg_clk has only unknown edges
+  until the toggle is reset at cycle 9 and stops, and the register block
+  takes its reset after the release. The RTL run passes, because an RTL
+  flop takes an unknown clock edge as a rising one. The interface
+  description (section 5) says that after power-up the register block
+  has had no clock edge until the reset extension, which the bench does
+  not allow for;
 - the top's DRC deck ran on 223 of the die's 1,113 windows in sign-off,
   and on another draw of 223 (`--only drc --seed 2`, passed); the other
   windows were not run.
@@ -148,7 +163,7 @@ python3-matplotlib; both targets install what is missing with apt.
 | `make slice-place`, `make slice-final`, `make slice-eco-vt`, `make slice-eco`, `make slice-eco2`, `make slice-publish` | the slice flow through placement, to GDS, its threshold-swap ECO, its two ECOs with new cells and routing, and the final views for the top in build/slice_views |
 | `make top-place`, `make top-final`, `make top-eco-vt`, `make top-eco`, `make top-eco2` | the top flow through placement, to GDS, its threshold-swap ECO and the two passes of its timing ECO with routing (TOP_VARIANT=route SLICE_VIEWS=build/slice_views for the final top) |
 | `make flat-ir`, `make flat-timing` | the flat IR of the whole die and the flat timing of the hierarchy |
-| `make xcheck`, `make scan-shift`, `make vt-share`, `make sram-power` | the four-state run, the scan shift run, the Vt share and the SRAM power share |
+| `make xcheck`, `make scan-shift`, `make vt-share`, `make sram-power` | the four-state run (RTL, the slice's netlist in the top's RTL, and the top's netlist with the slice's), the scan shift run, the Vt share and the SRAM power share |
 | `make formal` | the formal proofs that the slice's surviving mutant never changes the walker's choice and that the top keeps the subrange port rule, each with a refuted bad case |
 | `make formal-depths` | the same proofs, refuted cases and reach cover at SB_DEPTH 8 and 24, outside CI |
 

@@ -135,7 +135,10 @@ set m6_offset [expr {fmod(($spine_low - [$core yMin]) / double($dbu) + 0.27, 5.4
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe  -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe  -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe  -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+# The first M5 pair stands 3 um in from the west edge, because rail via
+# stacks at 0.24 um lay beyond the ends of the west M4 pins and shorted
+# their wires in detailed routing.
+add_pdn_stripe  -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 3.0
 add_pdn_stripe  -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $m6_offset
 add_pdn_stripe  -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
 add_pdn_stripe  -grid top -layer M8 -width 1.6   -spacing 1.0   -pitch 5.2 -offset 1.0

@@ -53,8 +53,8 @@ utl::info FLW 502 "$edge_pins L2 write and lookup pins on the north and south ed
 # --------------------------------------------------------------------------
 # The pins fill the spine's span of the west edge from north to south,
 # alternating between M4 and M6, with the clock and resets between the
-# core and configuration groups. Each layer keeps one free track between
-# pins.
+# core and configuration groups. M4 keeps two free tracks between pins,
+# which the router needs beside the spine's rail vias, and M6 one.
 set groups {
   {cmd_valid cmd_ready cmd_data*}
   {cpl_valid cpl_ready cpl_data*}
@@ -83,7 +83,7 @@ foreach row [$block getRows] {
   set spine_high [expr {max($spine_high, [[$row getBBox] yMax])}]
 }
 
-set m4_step [expr {2 * [[$tech findLayer M4] getPitch]}]
+set m4_step [expr {3 * [[$tech findLayer M4] getPitch]}]
 set m6_step [expr {2 * [[$tech findLayer M6] getPitch]}]
 set count   [llength $west]
 set m4_span [expr {(($count + 1) / 2) * $m4_step}]

@@ -24,13 +24,11 @@ sta::worst_slack_cmd max
 set corner [lindex $::env(CORNERS) 0]
 
 # registers behind the inputs and ahead of the outputs
-proc port_registers {pins} {
-  set names {}
-  foreach pin $pins {
-    if {[catch {get_cells -of_objects $pin} cell] || [llength $cell] == 0} continue
-    lappend names [get_full_name $cell]
+proc register_of {pin} {
+  if {[catch {get_cells -of_objects $pin} cell] || [llength $cell] == 0} {
+    return {}
   }
-  return $names
+  return [get_full_name $cell]
 }
 
 set inputs {}
@@ -46,9 +44,16 @@ foreach port [all_outputs] {
   }
 }
 
-set registers [lsort -unique [concat \
-  [port_registers [all_fanout -from $inputs -endpoints_only -flat]] \
-  [port_registers [all_fanin -to $outputs -startpoints_only -flat]]]]
+set registers {}
+foreach path [find_timing_paths -from $inputs -path_delay max -unconstrained -group_path_count 100000 \
+                -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  lappend registers {*}[register_of [get_property $path endpoint]]
+}
+foreach path [find_timing_paths -to $outputs -path_delay max -unconstrained -group_path_count 100000 \
+                -endpoint_path_count 1000] {
+  lappend registers {*}[register_of [get_property $path startpoint]]
+}
+set registers [lsort -unique $registers]
 
 set latencies {}
 foreach name $registers {

@@ -171,9 +171,11 @@ module fcu_tb;
   bit     cmd_taken;
   bit     cmd_stalled;
   bit [7:0] l2w_taken;
+  bit [7:0] l2w_ready_seen;
   bit     cpl_taken;
   bit [15:0] cpl_seen;
   bit [7:0] lkp_valid_seen;
+  bit [31:0] lkp_state_seen;
   bit     cfg_edge;
   bit     aw_taken;
   bit     w_taken;
@@ -204,9 +206,11 @@ module fcu_tb;
     cmd_taken      = cmd_valid && cmd_ready;
     cmd_stalled    = cmd_valid && !cmd_ready;
     l2w_taken      = l2w_valid & l2w_ready;
+    l2w_ready_seen = l2w_ready;
     cpl_taken      = cpl_valid && cpl_ready;
     cpl_seen       = cpl_data;
     lkp_valid_seen = lkp_state_valid;
+    lkp_state_seen = lkp_state;
     cfg_edge       = cfg_phase;
     aw_taken       = cfg_phase && axi_awvalid && axi_awready;
     w_taken        = cfg_phase && axi_wvalid && axi_wready;
@@ -282,6 +286,9 @@ module fcu_tb;
   longint counted_writes;
   bit     record_writes;
   logic [31:0] written [SLICES][$];
+  bit          record_taken;
+  logic [39:0] taken_writes [SLICES][$];
+  longint      taken_edges [SLICES][$];
 
   logic [7:0]  next_tag;
   bit   [31:0] table_values [8];
@@ -307,6 +314,10 @@ module fcu_tb;
     for (int s = 0; s < SLICES; s++) begin
       if (l2w_taken[s]) begin
         if (record_writes) written[s].push_back(write_queue[s][0][39:8]);
+        if (record_taken) begin
+          taken_writes[s].push_back(write_queue[s][0]);
+          taken_edges[s].push_back(cycle - 1);
+        end
         void'(write_queue[s].pop_front());
         l2w_accepted[s]++;
         l2w_accept_cycle[s] = cycle - 1;
@@ -646,6 +657,22 @@ module fcu_tb;
       for (int s = 0; s < SLICES; s++) push_lookup(s, tile(s, t));
     end
     wait_lookups_drained();
+  endtask
+
+  // Looks up the tiles on one slice in consecutive cycles and returns each
+  // result as {lkp_state_valid, lkp_state}.
+  task automatic read_back(int slice, input logic [31:0] addresses [$], output logic [4:0] results [$]);
+    longint first;
+    longint index;
+    results.delete();
+    wait_lookups_drained();
+    first = cycle;
+    foreach (addresses[i]) push_lookup(slice, addresses[i]);
+    while (results.size() < addresses.size() && cycle <= first + addresses.size() + LOOKUP_LATENCY + 1) begin
+      @(tick);
+      index = cycle - 1 - LOOKUP_LATENCY - first;
+      if (index >= 0 && index < addresses.size()) results.push_back({lkp_valid_seen[slice], lkp_state_seen[4*slice +: 4]});
+    end
   endtask
 
   task automatic probe_pool();
@@ -2020,6 +2047,410 @@ module fcu_tb;
   endtask
 
   // ==========================================================================
+  // test=reset_overlap
+  // ==========================================================================
+  // Both resets overlap for a few core cycles. The core reset is sampled low
+  // one edge ahead of the configuration reset, which falls at a cfg_clk edge
+  // E. Both are released together, or the core reset one edge first. Every
+  // slice is offered writes to distinct tiles with mask 0xF in every cycle
+  // from before the reset until 40 cycles after its release, and the command
+  // port four clears. The configuration is window 0, unit 0 and table entry 0 =
+  // 0, the reset values, so requests just after the release mean the same as
+  // before it. Every write accepted after the reset acted must land.
+  localparam int OVERLAP_WRITES = 72;
+  localparam int OVERLAP_TAIL   = 40;
+  localparam int BOTH_ACCEPT    = 24;
+
+  task automatic reset_overlap_round(int round, int core_cycles, int cfg_cycles);
+    longint core_low;
+    longint both_low;
+    longint core_high;
+    longint cfg_high;
+    longint edge_index;
+    longint first_after [SLICES];
+    int     clears_after;
+    string  clear_edges;
+    int     base_word;
+    int     lost;
+    int     checked;
+    string  lost_edges;
+    string  ready_trace;
+    string  label;
+    logic [31:0] addresses [$];
+    logic [39:0] writes [$];
+    longint      edges [$];
+    logic [4:0]  results [$];
+
+    label = $sformatf("reset overlap, core %0d and cfg %0d cycles", core_cycles, cfg_cycles);
+    stop_traffic();
+    wait_quiet(4000);
+    table_values[0] = 32'h0000_0000;
+    configure(1'b0, 14'h0000);
+    cpl_mode = CPL_HIGH;
+    for (int s = 0; s < SLICES; s++) begin
+      taken_writes[s].delete();
+      taken_edges[s].delete();
+    end
+    make_pool(8, 8);
+
+    // requests on every port
+    cfg_wait();
+    base_word = 8 + 20 * round;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < OVERLAP_WRITES; i++) begin
+        push_write(s, tile(s, (4 * (base_word + i / 4) + i % 4) * 16 + (5 * i + s) % 16), 4'(random32()), 4'hF);
+      end
+      lookup_mode[s]    = GEN_POOL;
+      lookup_percent[s] = 100;
+    end
+    record_taken = 1'b1;
+    wait_cycles(4);
+    cfg_wait();
+
+    // core reset, then the configuration reset at the next cfg_clk edge
+    core_rst_n = 1'b0;
+    core_low   = cycle;
+    both_low   = core_low + 1;
+    core_high  = both_low + core_cycles;
+    cfg_high   = both_low + cfg_cycles;
+    for (int i = 0; i < 4; i++) push_clear(table_values[0], row_base(4 * (200 + 8 * round) + 2 * i), 24'(256 * 2));
+    note($sformatf("%s: core_rst_n low at edges %0d to %0d, cfg_rst_n low at edges %0d to %0d",
+                   label, core_low, core_high - 1, both_low, cfg_high - 1));
+
+    // no acceptance while the logic is in reset, and acceptance again
+    foreach (first_after[s]) first_after[s] = -1;
+    ready_trace  = "";
+    clears_after = 0;
+    clear_edges  = "";
+    while (cycle <= cfg_high + OVERLAP_TAIL) begin
+      @(tick);
+      edge_index = cycle - 1;
+      if (edge_index >= cfg_high && edge_index <= cfg_high + 30) ready_trace = {ready_trace, l2w_ready_seen[0] ? "1" : "0"};
+      if (edge_index >= core_low + 3 && edge_index <= core_high + 2) begin
+        if (cmd_taken) fail($sformatf("%s: clear accepted at edge %0d, in reset", label, edge_index));
+        if (l2w_taken != 0) fail($sformatf("%s: L2 writes %b accepted at edge %0d, in reset", label, l2w_taken, edge_index));
+      end
+      if (cmd_taken && edge_index >= core_low + 3) begin
+        clears_after++;
+        clear_edges = {clear_edges, $sformatf(" R+%0d", edge_index - cfg_high)};
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        if (l2w_taken[s] && edge_index > core_high && first_after[s] < 0) first_after[s] = edge_index;
+      end
+      if (cycle == both_low) cfg_rst_n = 1'b0;
+      if (cycle == core_high) core_rst_n = 1'b1;
+      if (cycle == cfg_high) begin
+        cfg_rst_n = 1'b1;
+        for (int s = 0; s < SLICES; s++) lookup_mode[s] = GEN_OFF;
+      end
+    end
+    for (int s = 0; s < SLICES; s++) write_queue[s].delete();
+    note($sformatf("%s: l2w_ready of slice 0 at edges R to R+30 (R = %0d) %s", label, cfg_high, ready_trace));
+    for (int s = 0; s < SLICES; s++) begin
+      if (first_after[s] < 0) begin
+        fail($sformatf("%s: slice %0d accepted no write after the release", label, s));
+      end else if (core_cycles == cfg_cycles && first_after[s] > cfg_high + BOTH_ACCEPT) begin
+        fail($sformatf("%s: slice %0d accepted its first write at R+%0d, after R+%0d", label, s,
+                       first_after[s] - cfg_high, BOTH_ACCEPT));
+      end
+    end
+
+    // every clear and write accepted after the reset acted has landed
+    record_taken = 1'b0;
+    wait_quiet(2000);
+    configure(1'b0, 14'h0000);
+    for (int s = 0; s < SLICES; s++) begin
+      addresses.delete();
+      writes.delete();
+      edges.delete();
+      foreach (taken_writes[s][i]) begin
+        if (taken_edges[s][i] >= core_low + 3) begin
+          addresses.push_back(taken_writes[s][i][39:8]);
+          writes.push_back(taken_writes[s][i]);
+          edges.push_back(taken_edges[s][i]);
+        end
+      end
+      read_back(s, addresses, results);
+      lost       = 0;
+      checked    = 0;
+      lost_edges = "";
+      foreach (writes[i]) begin
+        checked++;
+        if (i >= results.size() || !results[i][4] || results[i][3:0] != writes[i][7:4]) begin
+          lost++;
+          lost_edges = {lost_edges, edges[i] < cfg_high ? $sformatf(" R-%0d", cfg_high - edges[i])
+                                                        : $sformatf(" R+%0d", edges[i] - cfg_high)};
+        end
+      end
+      if (lost != 0) begin
+        fail($sformatf("%s: slice %0d lost %0d of %0d writes accepted after the reset, accepted at%s",
+                       label, s, lost, checked, lost_edges));
+      end else begin
+        note($sformatf("%s: slice %0d, all %0d writes accepted after the reset landed", label, s, checked));
+      end
+    end
+    if (clears_after == 0) begin
+      fail($sformatf("%s: no clear accepted after the reset", label));
+    end else if (clears_open != 0) begin
+      fail($sformatf("%s: %0d of the clears accepted at%s never completed", label, clears_open, clear_edges));
+    end else begin
+      note($sformatf("%s: the clears accepted at%s completed", label, clear_edges));
+    end
+
+    // A clear that never completes holds its tracker entry, so a core reset
+    // drops it before the next round.
+    if (clears_open != 0) begin
+      core_rst_n = 1'b0;
+      wait_cycles(12);
+      core_rst_n = 1'b1;
+      wait_cycles(48);
+    end
+  endtask
+
+  task automatic test_reset_overlap();
+    reset_overlap_round(0, 6, 6);
+    reset_overlap_round(1, 7, 7);
+    reset_overlap_round(2, 8, 8);
+    reset_overlap_round(3, 7, 8);
+  endtask
+
+  // ==========================================================================
+  // test=axi_reset
+  // ==========================================================================
+  // A write response (or read data) is held with bready (rready) low, and
+  // cfg_rst_n is then sampled low at cfg_clk edges C to C+length-1. BVALID
+  // and RVALID must be low at every edge from C+1 on, the release edge
+  // included, and the held response must never appear after the reset. From
+  // the cycle after the release the master is ready on both channels and,
+  // when the reset lasted two cycles or more, makes an access on the other
+  // channel, which must complete normally.
+  task automatic axi_reset_round(bit read_held, int length);
+    string       label;
+    string       high_edges;
+    bit          request_done;
+    bit          aw_done;
+    bit          w_done;
+    bit          answered;
+    bit [31:0]   data;
+    int          edges;
+    int          last_edge;
+    logic [31:0] value;
+
+    label = $sformatf("AXI reset of %0d cfg_clk cycles, %s held", length, read_held ? "read data" : "write response");
+    value = random32();
+    axi_write(REG_CLEAR_VALUE + 12'h4, value, 4'hF, RESP_OKAY);
+
+    // held response
+    cfg_wait();
+    if (read_held) begin
+      axi_arvalid = 1'b1;
+      axi_araddr  = REG_CLEAR_VALUE + 12'h4;
+      axi_rready  = 1'b0;
+    end else begin
+      axi_awvalid = 1'b1;
+      axi_awaddr  = REG_CLEAR_VALUE + 12'h8;
+      axi_wvalid  = 1'b1;
+      axi_wdata   = ~value;
+      axi_wstrb   = 4'hF;
+      axi_bready  = 1'b0;
+    end
+    edges = 0;
+    do begin
+      cfg_wait();
+      edges++;
+      if (aw_taken) axi_awvalid = 1'b0;
+      if (w_taken) axi_wvalid = 1'b0;
+      if (ar_taken) axi_arvalid = 1'b0;
+    end while (!(read_held ? r_valid_seen : b_valid_seen) && edges < 16);
+    axi_awvalid = 1'b0;
+    axi_wvalid  = 1'b0;
+    axi_arvalid = 1'b0;
+    if (!(read_held ? r_valid_seen : b_valid_seen)) begin
+      fail($sformatf("%s: no response to hold", label));
+      return;
+    end
+
+    // reset, checked from edge C+1
+    cfg_rst_n    = 1'b0;
+    high_edges   = "";
+    request_done = 1'b0;
+    aw_done      = 1'b0;
+    w_done       = 1'b0;
+    answered     = 1'b0;
+    for (int m = 0; m <= length + 12 || (length >= 2 && !answered && m <= length + 24); m++) begin
+      cfg_wait();
+      last_edge = m;
+      if (m >= 1) begin
+        if (b_valid_seen && !(read_held && request_done)) high_edges = {high_edges, $sformatf(" BVALID@C+%0d", m)};
+        if (r_valid_seen && !(!read_held && request_done)) high_edges = {high_edges, $sformatf(" RVALID@C+%0d", m)};
+      end
+      if (m > length && length >= 2) begin
+        if (aw_taken) aw_done = 1'b1;
+        if (w_taken) w_done = 1'b1;
+        if (ar_taken) request_done = 1'b1;
+        if (aw_done && w_done) request_done = 1'b1;
+        if (aw_done) axi_awvalid = 1'b0;
+        if (w_done) axi_wvalid = 1'b0;
+        if (request_done) axi_arvalid = 1'b0;
+        if (read_held && b_taken && request_done) begin
+          answered = 1'b1;
+          if (b_resp_seen != RESP_OKAY) fail($sformatf("%s: write after the reset answered %b", label, b_resp_seen));
+        end
+        if (!read_held && r_taken && request_done) begin
+          answered = 1'b1;
+          if (r_resp_seen != RESP_OKAY || r_data_seen != 32'h0) begin
+            fail($sformatf("%s: read after the reset answered %b with %h, expected OKAY with 0", label, r_resp_seen, r_data_seen));
+          end
+        end
+      end
+      if (m == length - 1) begin
+        cfg_rst_n  = 1'b1;
+        axi_bready = 1'b1;
+        axi_rready = 1'b1;
+      end
+      if (m == length && length >= 2) begin
+        if (read_held) begin
+          axi_awvalid = 1'b1;
+          axi_awaddr  = REG_CLEAR_VALUE + 12'h4;
+          axi_wvalid  = 1'b1;
+          axi_wdata   = ~value;
+          axi_wstrb   = 4'hF;
+        end else begin
+          axi_arvalid = 1'b1;
+          axi_araddr  = REG_CLEAR_VALUE + 12'h8;
+        end
+      end
+    end
+    axi_awvalid = 1'b0;
+    axi_wvalid  = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_bready  = 1'b0;
+    axi_rready  = 1'b0;
+
+    if (high_edges != "") fail($sformatf("%s: response valid at%s", label, high_edges));
+    else note($sformatf("%s: BVALID and RVALID low from C+1 to C+%0d", label, last_edge));
+    if (length >= 2) begin
+      if (!answered) fail($sformatf("%s: the access after the release got no response", label));
+      axi_read(REG_CLEAR_VALUE + 12'h4, RESP_OKAY, data);
+      if (read_held && data != ~value) fail($sformatf("%s: CLEAR_VALUE1 reads %h, written %h after the reset", label, data, ~value));
+      if (!read_held && data != 32'h0) fail($sformatf("%s: CLEAR_VALUE1 reads %h after the reset", label, data));
+    end
+  endtask
+
+  task automatic test_axi_reset();
+    stop_traffic();
+    wait_quiet(4000);
+    for (int length = 1; length <= 8; length++) begin
+      axi_reset_round(1'b0, length);
+      axi_reset_round(1'b1, length);
+    end
+  endtask
+
+  // ==========================================================================
+  // test=write_rate
+  // ==========================================================================
+  // With no clear open and no lookups, every slice is offered a write in
+  // every cycle for RATE_CYCLES cycles, with random tiles, states and masks.
+  // With the banks in rotation each write goes to a word of its own, and
+  // nothing in the interface description makes a write wait, so l2w_ready
+  // must stay high and one write must be taken in every cycle. Random banks
+  // and a single bank, whose words repeat after 256 writes to a bank, are
+  // measured for the record only.
+  localparam int RATE_CYCLES   = 1000;
+  localparam int RATE_ROTATION = 0;
+  localparam int RATE_RANDOM   = 1;
+  localparam int RATE_ONE_BANK = 2;
+
+  task automatic write_rate_round(int pattern);
+    int     order [4][256];
+    int     used [4];
+    int     accepted [SLICES];
+    int     ready_low [SLICES];
+    int     bank;
+    int     word;
+    int     swap;
+    int     pick;
+    int     lowest;
+    int     most_low;
+    string  name;
+
+    name = pattern == RATE_ROTATION ? "bank_rotation" : (pattern == RATE_RANDOM ? "random_banks" : "one_bank");
+    stop_traffic();
+    wait_quiet(4000);
+
+    for (int s = 0; s < SLICES; s++) begin
+      for (int b = 0; b < 4; b++) begin
+        for (int w = 0; w < 256; w++) order[b][w] = w;
+        for (int w = 255; w > 0; w--) begin
+          pick           = random_below(w + 1);
+          swap           = order[b][w];
+          order[b][w]    = order[b][pick];
+          order[b][pick] = swap;
+        end
+        used[b] = 0;
+      end
+      for (int i = 0; i < RATE_CYCLES; i++) begin
+        case (pattern)
+          RATE_ROTATION: bank = i % 4;
+          RATE_RANDOM:   bank = random_below(4);
+          default:       bank = s % 4;
+        endcase
+        word = order[bank][used[bank] % 256];
+        used[bank]++;
+        push_write(s, tile(s, (4 * word + bank) * 16 + random_below(16)), 4'(random32()), 4'(random32()));
+      end
+      accepted[s]  = 0;
+      ready_low[s] = 0;
+    end
+
+    record_writes = 1'b1;
+    repeat (RATE_CYCLES) begin
+      @(tick);
+      for (int s = 0; s < SLICES; s++) begin
+        if (l2w_taken[s]) accepted[s]++;
+        if (!l2w_ready_seen[s]) ready_low[s]++;
+      end
+    end
+    for (int s = 0; s < SLICES; s++) write_queue[s].delete();
+    record_writes = 1'b0;
+
+    lowest   = RATE_CYCLES;
+    most_low = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (accepted[s] < lowest) lowest = accepted[s];
+      if (ready_low[s] > most_low) most_low = ready_low[s];
+    end
+    $display("FIGURE l2w_accept_rate_%s %0.3f", name, real'(lowest) / real'(RATE_CYCLES));
+    note($sformatf("write rate, %s: lowest slice took %0d writes in %0d cycles (%0.3f per cycle), l2w_ready low in up to %0d cycles",
+                   name, lowest, RATE_CYCLES, real'(lowest) / real'(RATE_CYCLES), most_low));
+    if (pattern == RATE_ROTATION) begin
+      for (int s = 0; s < SLICES; s++) begin
+        if (accepted[s] != RATE_CYCLES || ready_low[s] != 0) begin
+          fail($sformatf("write rate, banks in rotation: slice %0d took %0d writes in %0d cycles (%0.3f per cycle), l2w_ready low in %0d",
+                         s, accepted[s], RATE_CYCLES, real'(accepted[s]) / real'(RATE_CYCLES), ready_low[s]));
+        end
+      end
+    end
+
+    // the writes read back
+    wait_quiet(4000);
+    for (int s = 0; s < SLICES; s++) begin
+      foreach (written[s][i]) push_lookup(s, written[s][i]);
+      written[s].delete();
+    end
+    wait_lookups_drained();
+  endtask
+
+  task automatic test_write_rate();
+    stop_traffic();
+    wait_quiet(4000);
+    init_window(6);
+    write_rate_round(RATE_ROTATION);
+    write_rate_round(RATE_RANDOM);
+    write_rate_round(RATE_ONE_BANK);
+  endtask
+
+  // ==========================================================================
   // Sweeps with writes around the walkers
   // ==========================================================================
   // Lookups hold one bank of each slice while four or five writes older
@@ -2145,6 +2576,7 @@ module fcu_tb;
     count_writes   = 1'b0;
     counted_writes = 0;
     record_writes  = 1'b0;
+    record_taken   = 1'b0;
     relative_hits  = 0;
     relative_misses = 0;
     clear_mode     = CLEARS_OFF;
@@ -2195,7 +2627,10 @@ module fcu_tb;
     make_pool(12, 8);
 
     case (test_name)
-      "workload":        test_workload();
+      "workload": begin
+        test_workload();
+        test_write_rate();
+      end
       "order":           test_order();
       "partial":         test_partial();
       "full_scoreboard": test_full_scoreboard();
@@ -2203,9 +2638,33 @@ module fcu_tb;
       "regs":            test_regs();
       "bist":            test_bist();
       "reset_core":      test_reset_core();
-      "reset_cfg":       test_reset_cfg();
-      "reset_both":      test_reset_both();
+      "reset_cfg": begin
+        test_reset_cfg();
+        test_axi_reset();
+      end
+      "reset_both": begin
+        test_reset_both();
+        test_reset_overlap();
+      end
       "random":          test_random();
+      "reset_overlap": begin
+        power_up();
+        test_reset_overlap();
+      end
+      "axi_reset": begin
+        power_up();
+        configure(1'b0, 14'h0ABC);
+        cpl_mode = CPL_HIGH;
+        init_window(3);
+        probe_random(16);
+        test_axi_reset();
+      end
+      "write_rate": begin
+        power_up();
+        configure(1'b0, 14'h0155);
+        cpl_mode = CPL_HIGH;
+        test_write_rate();
+      end
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
 

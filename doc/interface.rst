@@ -67,14 +67,14 @@ those of the top, and chains 2s+2 and 2s+3 are those of slice s.
 A clear command sets every tile of a range of the render-target window to
 one entry of the clear-value table. Its fields are listed below.
 
-==============  ==========  =================================================
-bits            field       meaning
-==============  ==========  =================================================
-cmd_data[95:88] tag         returned with the completion
-cmd_data[87:56] value       clear value, looked up in the clear-value table
-cmd_data[55:24] base        first tile address of the range
-cmd_data[23:0]  count       number of tiles in the range
-==============  ==========  =================================================
+===============  ==========  =================================================
+bits             field       meaning
+===============  ==========  =================================================
+cmd_data[95:88]  tag         returned with the completion
+cmd_data[87:56]  value       clear value, looked up in the clear-value table
+cmd_data[55:24]  base        first tile address of the range
+cmd_data[23:0]   count       number of tiles in the range
+===============  ==========  =================================================
 
 The clear value is compared with the eight table entries, and the lowest
 matching index i gives the state code 8 + i. The range is base to
@@ -97,7 +97,7 @@ cpl_data[7:0]   status      0x00 done, 0x01 clear value not in the table
 
 A command with status 0x01 changes no tile. A command of count 0, or one whose
 range lies wholly outside the window, changes no tile and completes with
-status 0x00.
+status 0x00, or 0x01 when its value is not in the table.
 
 1.3 L2 partial write
 --------------------
@@ -126,8 +126,8 @@ sampled in every cycle, and the result appears on ``lkp_state`` with
 ``lkp_state_valid`` high exactly LOOKUP_LATENCY = 5 cycles later. A lookup
 has no ready. ``lkp_state_valid`` stays low, and ``lkp_state`` is 0, for a
 lookup whose address is not in the slice's part of the window, for a lookup
-made while the core domain is in reset or BIST runs, and in every cycle with
-no lookup result.
+made while the core domain is in reset (section 5) or BIST runs (section 4.4),
+and in every cycle with no lookup result.
 
 2 Addressing
 ============
@@ -168,34 +168,36 @@ BIST every tile holds 0. After power-up the state is unknown until written.
 The registers are reached through the AXI4-Lite port with 32-bit accesses.
 An access returns SLVERR, and changes nothing, when its address is not in the
 table below or not a multiple of 4, and when it reaches a register marked
-"core" while the core domain is in reset. A write to a read-only register
+"core" during a core reset (section 5). A write to a read-only register
 returns SLVERR. Byte strobes apply to every writable field. The registers
 are listed below.
 
-=======  ==============  ====  ===  ==============================================
-offset   name            kind  dom  fields
-=======  ==============  ====  ===  ==============================================
-0x000    CTRL            rw    cfg  [0] unit: this unit's value of T[7]
-0x004    WINDOW          rw    cfg  [13:0] base: the window, T[31:18]
-0x008    STATUS          ro    core [0] idle, [1] bist_busy, [2] bist_done,
-                                    [3] bist_refused
-0x00C    BIST_CTRL       wo    core [0] start: write 1 to start BIST
-0x010    BIST_FAIL       ro    core [31:0] fail flag of each macro, bit 4s+b for
-                                    slice s, bank b
-0x020    CLEAR_VALUE0    rw    cfg  [31:0] clear-value table entry 0
-...      ...             ...   ...  ...
-0x03C    CLEAR_VALUE7    rw    cfg  [31:0] clear-value table entry 7
-=======  ==============  ====  ===  ==============================================
+=======  ==============  ====  ====  ==============================================
+offset   name            kind  dom   fields
+=======  ==============  ====  ====  ==============================================
+0x000    CTRL            rw    cfg   [0] unit: this unit's value of T[7]
+0x004    WINDOW          rw    cfg   [13:0] base: the window, T[31:18]
+0x008    STATUS          ro    core  [0] idle, [1] bist_busy, [2] bist_done,
+                                     [3] bist_refused
+0x00C    BIST_CTRL       wo    core  [0] start: write 1 to start BIST
+0x010    BIST_FAIL       ro    core  [31:0] fail flag of each macro, bit 4s+b for
+                                     slice s, bank b
+0x020    CLEAR_VALUE0    rw    cfg   [31:0] clear-value table entry 0
+...      ...             ...   ...   ...
+0x03C    CLEAR_VALUE7    rw    cfg   [31:0] clear-value table entry 7
+=======  ==============  ====  ====  ==============================================
 
 Every writable field resets to 0 when its domain is reset. Bits outside the
 listed fields read 0 and ignore writes, and a read of BIST_CTRL returns 0.
 STATUS.idle is high when no clear is outstanding and no L2 write is in
 flight in any slice. A clear is outstanding from its acceptance until its
-completion is taken.
+completion is taken. STATUS.idle lags the unit by up to three core_clk
+cycles, and it does not count BIST.
+
 STATUS.bist_done and BIST_FAIL hold the result of the last BIST run until
-the next start. A start written while STATUS.idle is low, or while BIST runs,
-is refused: the write returns SLVERR and STATUS.bist_refused is set until the
-next accepted start.
+the next start or core reset. A start written while STATUS.idle is low, or
+while BIST runs, is refused. The write then returns SLVERR, and
+STATUS.bist_refused is set until the next accepted start or core reset.
 
 The clear-value table, CTRL and WINDOW are read by the core domain in every
 cycle. Software changes them only while STATUS.idle is high. A change made
@@ -258,9 +260,18 @@ buffer is full, in these cases:
 - an older open range that covers the write's word is not yet the range being
   swept in that bank;
 - the write's word is being read and written back by the sweep;
-- its bank is taken by lookups in every cycle;
+- its bank is taken by a lookup or a write-back in that cycle;
+- the write is read and written back, and its bank holds another read and
+  write-back between its read and its write-back;
 - an older write waits, because writes are placed in order;
-- the write before it went to the same word, for one cycle.
+- an earlier write to the same word has not yet made its last access, and
+  for one cycle after it.
+
+With none of these, a slice accepts one write per cycle. Writes alone in a
+rotation of the four banks are accepted at that rate. A read and write-back
+holds its bank for three cycles, so writes alone that are read and written
+back in one bank are accepted at one in three cycles, and in random banks
+at about one in two.
 
 A lookup never waits. A stream of lookups to one bank in every cycle stops
 the sweep and the writes of that bank until it ends.
@@ -276,40 +287,57 @@ this is the open item of the bank-cost target (specification, section 6.4).
 4.4 BIST and traffic
 --------------------
 
-BIST starts only while STATUS.idle is high. While it runs, ``cmd_ready`` and
-``l2w_ready`` are low, and lookups return with ``lkp_state_valid`` low. It
-runs March C- on the 32 SRAMs at once, 2,560 accesses in each bank, and
-takes effect within 16 cycles of the accepted start. A clear offered
-while BIST runs waits and is accepted after it.
+A BIST start is accepted only while STATUS.idle is high. While BIST runs,
+``cmd_ready`` and ``l2w_ready`` are low, and lookups return with
+``lkp_state_valid`` low. It runs March C- on the 32 SRAMs at once, 2,560
+accesses in each bank, and takes effect within 16 cycles of the accepted
+start. Work accepted in those 16 cycles may take effect before BIST, which
+then overwrites it, or after it, and a lookup then may give no result. A
+clear offered while BIST runs waits and is accepted after it.
 
 5 Resets
 ========
 
-Each reset is synchronous to its own clock. Ports accept nothing from the
-third cycle after the first clock edge that samples the reset asserted, and
-accept again from the third cycle after the first edge that samples it
-released. The outcome of a reset of each domain alone is listed below.
+Each reset is synchronous to its own clock and must be held for at least two
+cycles of that clock. The logic takes the reset at the third edge after the
+one that samples it. Results shown before that edge are still given, and work
+in flight at that edge is dropped, transfers taken at the two edges before it
+included. The domain's ports accept nothing from the third cycle after the
+first clock edge that samples the reset asserted, and accept again from the
+third cycle after the first edge that samples it released. The outcome of a
+reset of each domain alone is listed below.
 
-======================  ====================================  ======================================
-event                   core domain                           configuration domain
-======================  ====================================  ======================================
-core_rst_n alone        every clear, write and lookup in      registers keep their values; accesses
-                        flight is dropped without a           to "core" registers return SLVERR
-                        completion; ports accept nothing;     until the core reset has ended
-                        tiles of dropped clears and writes
-                        hold any mix of old and new state,
-                        other tiles keep theirs; BIST stops
-                        with its result lost
-cfg_rst_n alone         traffic continues, judged against     registers return to 0; an access in
-                        the reset values from the cycle        flight is dropped; the port accepts
-                        after the reset                        nothing until the reset has ended
-both                    as core_rst_n alone                   as cfg_rst_n alone
-======================  ====================================  ======================================
+================  ===========================================  ===========================================
+event             core domain                                  configuration domain
+================  ===========================================  ===========================================
+core_rst_n alone  Every clear, write and lookup in flight is   Registers keep their values. An access to a
+                  dropped without a completion, and the ports  core register returns SLVERR when its
+                  accept nothing. Tiles of dropped clears and  ``axi_bvalid`` or ``axi_rvalid`` rises at a
+                  writes hold any mix of old and new state,    core_clk edge from the third after the one
+                  and other tiles keep theirs. BIST stops      that samples core_rst_n asserted to the
+                  with its result lost.                        second after the one that samples it
+                                                               released. STATUS.idle can read 0 until the
+                                                               fifth core_clk edge after that release.
+cfg_rst_n alone   Work in flight continues, and writes and     Registers return to 0. An access in flight
+                  lookups are still accepted. ``cmd_ready``    is dropped, and the port accepts nothing
+                  is low from the core_clk cycle that ends on  until the reset has ended. ``axi_bvalid``
+                  the second cfg_clk edge after the one that   and ``axi_rvalid`` fall at the edge that
+                  samples cfg_rst_n asserted until the one     samples cfg_rst_n asserted and stay low
+                  that ends on the second cfg_clk edge after   until then, so no response of an access
+                  the one that samples it released. Work       from before the reset is given. A BIST
+                  accepted from the edge that samples the      start written before a cfg reset may
+                  reset until two core_clk cycles after the    still run, as STATUS shows.
+                  third cfg_clk edge may see the old values
+                  or the reset values. Later work is judged
+                  against the reset values.
+both              As core_rst_n alone.                         As cfg_rst_n alone.
+================  ===========================================  ===========================================
 
-cfg_clk keeps running during a reset of either domain alone. While both
-resets are asserted, cfg_clk stops within 10 core_clk cycles. It restarts
-when either ends, and the unit then holds both domains in reset for 12 more
-core_clk cycles, so that the configuration domain sees six cfg_clk edges in
-reset. The AXI4-Lite master must keep its valid signals low until then,
+cfg_clk keeps running during a reset of either domain alone. Once both
+resets have been sampled asserted together at nine core_clk edges, cfg_clk
+stops. It restarts when either ends, and the unit then holds both domains in
+reset for 12 more core_clk cycles, so that the configuration domain sees six
+cfg_clk edges in reset. A shorter overlap leaves cfg_clk running, and each
+domain then leaves reset with its own pin. The AXI4-Lite master must keep its valid signals low until then,
 because after power-up the register block has had no clock edge. After both resets are released together, the ports accept again within
 24 core_clk cycles.

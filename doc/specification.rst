@@ -32,7 +32,7 @@ parameter       value  meaning
 ==============  =====  ======================================================
 SB_DEPTH        12     open clear ranges per slice (8 to 24 allowed)
 TRACK_DEPTH     32     outstanding clear commands
-WBUF_DEPTH      4      L2 writes buffered per slice after the order point
+WBUF_DEPTH      6      L2 writes buffered per slice after the order point
 LOOKUP_LATENCY  5      cycles from lookup request to result
 ==============  =====  ======================================================
 
@@ -71,13 +71,17 @@ clock. Each is taken through two registers and distributed from there as
 registered copies, and each unit registers its copy once more, so a reset
 acts on the logic three cycles after it is sampled. Every ready is cleared from a copy one stage
 ahead of the logic behind it, so no port accepts a transfer in the cycle in
-which that logic enters reset.
+which that logic enters reset. The AXI4-Lite response valids fall at the
+edge that samples cfg_rst_n asserted and stay low until the register block's
+own reset has ended.
 
 The divider's enable toggle is reset only while both resets are asserted, so
 a reset of one domain alone neither stops nor speeds cfg_clk. It is reset
 six core_clk cycles after both resets are seen, which gives the register
 block three cfg_clk edges to take its reset and lower its handshakes before
-cfg_clk stops. Nothing from the cfg_clk domain joins the toggle's reset,
+cfg_clk stops, and only in a cycle in which both reset pins are still
+asserted. An overlap of both resets of eight core_clk cycles or fewer
+leaves the toggle running, and the internal resets then end with the pins. Nothing from the cfg_clk domain joins the toggle's reset,
 because that domain has no clock while the toggle is held. When the toggle
 leaves reset, the divider holds both
 internal resets asserted for 12 more core_clk cycles, which gives the
@@ -159,8 +163,8 @@ Its last local tile is
 - {last[17:8] - 1, 1111} when last[7:4] < k, empty if this is below 0.
 
 The subrange is also empty when its first local tile exceeds its last. A
-clear aligned to 256 KB covers four whole words of every slice per 64 KB
-and gives each slice a subrange of whole words.
+clear aligned to 256 KB covers one whole word in each bank of every slice per
+256 KB and gives each slice a subrange of whole words.
 
 3.4 Completion
 --------------
@@ -193,7 +197,7 @@ core_rst_n       in   1      registered copy of the top's core reset
 slice_id         in   3      slice number, tied at the top
 cfg_window       in   14     WINDOW.base
 cfg_unit         in   1      CTRL.unit
-sub_valid        in   1      subrange of an accepted clear
+sub_valid        in   1      non-empty subrange of an accepted clear
 sub_first        in   14     first local tile
 sub_last         in   14     last local tile
 sub_code         in   4      state code, 8 to 15
@@ -211,10 +215,14 @@ idle             out  1      no write in flight and no open range
 bist_start       in   1      one-cycle start pulse
 bist_busy        out  1
 bist_fail        out  4      fail flag of each bank, held until the next start
+                             or core reset
 scan_en          in   1
 scan_in          in   2
 scan_out         out  2
 ===============  ===  =====  =================================================
+
+At most SB_DEPTH subranges are open at a slice, and one may be sent in the
+cycle of a ``ret_valid``, in the entry that it frees.
 
 4.2 Units
 ---------
@@ -317,11 +325,16 @@ any range that is not the bank's active     W waits
 range
 ==========================================  ====================================
 
-The check is made in one cycle and registered, and the access follows in the
-next. Between a read and its write-back the word is held: neither the walker
-nor the write unit starts another access to it. A write to the word that the
-previous write placed waits one cycle for the done bit. A write leaves the
-buffer with its last access, so lookups merge it until it has landed.
+The check is made in one cycle and registered in the plan, and the access
+follows in the next. The plan is free again once its first access is
+granted. A write that is read and written back then waits for its
+write-back in its bank's flight register, and its write-back sets the done
+bit. Between a read and its write-back the word is held: neither the walker
+nor the write unit starts another access to it, and the bank starts no
+other read. Lookups merge the writes in the plan and the flight registers
+as they merge the buffer, so a write is seen until it has landed. A write
+waits while an earlier write to its word is in the plan or in a flight
+register, and one cycle more for the done bit.
 
 4.7 Bank arbiter
 ----------------
@@ -369,8 +382,9 @@ fcu_mbist runs March C- on the four banks in parallel: ascending w0;
 ascending r0, w1; ascending r1, w0; descending r0, w1; descending r1, w0;
 ascending r0. The data backgrounds are all zeros and all ones. A bank's fail
 flag is set at the first mismatch. BIST takes the banks through the fcu_sram
-multiplexers, and every tile holds 0 afterwards. The top starts BIST only
-while every slice is idle and no clear is outstanding.
+multiplexers, and every tile holds 0 afterwards. Lookups accepted from two
+cycles before ``bist_start`` until BIST ends give no result. The top accepts a
+start only while STATUS.idle is high (interface description, section 4.4).
 
 4.10 Clock gating
 -----------------
@@ -395,9 +409,10 @@ ends on the first stage of a reset register.
 6.1 Sweep
 ---------
 
-An aligned clear gives each bank one whole word per cycle, so a slice clears
-64 tiles per cycle with no other traffic. A full-window clear takes 256
-cycles per slice.
+With no other traffic, an aligned clear gives each bank one whole word per
+cycle, so a slice clears 64 tiles per cycle. A full-window clear takes 256
+cycles per slice, and an aligned clear of n words per bank completes within
+n + 10 cycles of its acceptance.
 
 6.2 Lookup latency
 ------------------
@@ -408,11 +423,21 @@ LOOKUP_LATENCY is 5 cycles, within the limit of 7.
 ----------
 
 A slice accepts one write per cycle while the write buffer drains as fast.
-The write unit places writes in order, one per cycle at best. A write waits
-while a lookup takes its bank, and a second write to a word is read and
-written back. In the power virus, with lookups to random tiles in every
-cycle, the slice accepts about 0.53 writes per cycle (bench run
-test=workload). This falls short of the full write rate and is an open
+The write unit places writes in order, one per cycle at best, and holds the
+oldest in its plan until its bank grants it. The ready count takes every
+write in the four stages before the order point as already in the buffer,
+so WBUF_DEPTH is 6, the least that keeps ``l2w_ready`` high at one write per
+cycle.
+
+In the power virus, with a write offered and a lookup made to random tiles
+of the slice in every cycle during a full-window aligned clear, the slice
+accepts 0.67 writes per cycle (bench run test=workload). A lookup takes the
+plan's bank in about a quarter of the cycles and always wins it. Over the
+eight slices of that run (``make write-waits``) the plan waited for its
+bank in 1,304 of 4,032 slice cycles, for a lookup in 989 of them, a
+write-back in 207, a read and write-back in flight in 57 and the walker's
+turn in 52. No write waited for an older range, and 8 waited for an earlier
+write to their word. This falls short of the full write rate and is an open
 item.
 
 6.4 Bank cost of a read-modify-write

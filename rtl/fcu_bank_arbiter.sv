@@ -24,6 +24,10 @@ module fcu_bank_arbiter (
   input  logic [3:0]  write_bits,
   output logic        write_grant,
   output logic        write_writeback,
+  output logic [7:0]  held_word,
+  output logic [3:0]  held_tile,
+  output logic [3:0]  held_state,
+  output logic [3:0]  held_bits,
 
   // walker
   input  logic        walk_active,
@@ -166,6 +170,11 @@ module fcu_bank_arbiter (
     end
   end
 
+  assign held_word  = hold_word;
+  assign held_tile  = hold_tile;
+  assign held_state = hold_state;
+  assign held_bits  = hold_bits;
+
   // --------------------------------------------------------------------------
   // Bank pins
   // --------------------------------------------------------------------------
@@ -199,16 +208,22 @@ module fcu_bank_arbiter (
   // Checks
   // --------------------------------------------------------------------------
 
-  // The checks start after the first reset. In a simulation that powers up
-  // at random values, the synchronized reset can read deasserted before the
-  // reset arrives, and the state behind it is not yet valid.
-  logic checks_armed = 1'b0;
+  // The checks start once the reset has been seen for eight cycles in a row.
+  // In a simulation that powers up at random values, the reset copies can
+  // read asserted for a few cycles before the reset arrives, and the state
+  // behind them is not valid until it has acted.
+  logic [3:0] reset_seen = '0;
+  logic       checks_armed;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
+    if (rst_n) begin
+      reset_seen <= checks_armed ? reset_seen : '0;
+    end else if (!checks_armed) begin
+      reset_seen <= reset_seen + 4'd1;
     end
   end
+
+  assign checks_armed = reset_seen[3];
 
   no_access_to_held_word: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !(write_grant || walk_grant) || !(held && ((write_grant ? write_word : walk_word) == hold_word)));

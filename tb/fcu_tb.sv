@@ -2050,8 +2050,11 @@ module fcu_tb;
   // test=reset_overlap
   // ==========================================================================
   // Both resets overlap for a few core cycles. The core reset is sampled low
-  // one edge ahead of the configuration reset, which falls at a cfg_clk edge
-  // E. Both are released together, or the core reset one edge first. Every
+  // one edge ahead of the configuration reset, which is first sampled at core
+  // edge E. E is a cfg_clk edge, or the edge after one, so that cfg_rst_n
+  // changes right after a cfg_clk edge at the release or at the assertion
+  // for every overlap. Both are released together, or the core reset one
+  // edge first. Every
   // slice is offered writes to distinct tiles with mask 0xF in every cycle
   // from before the reset until 40 cycles after its release, and the command
   // port four clears. The configuration is window 0, unit 0 and table entry 0 =
@@ -2061,7 +2064,7 @@ module fcu_tb;
   localparam int OVERLAP_TAIL   = 40;
   localparam int BOTH_ACCEPT    = 24;
 
-  task automatic reset_overlap_round(int round, int core_cycles, int cfg_cycles);
+  task automatic reset_overlap_round(int round, int core_cycles, int cfg_cycles, bit on_cfg_edge);
     longint core_low;
     longint both_low;
     longint core_high;
@@ -2081,7 +2084,9 @@ module fcu_tb;
     longint      edges [$];
     logic [4:0]  results [$];
 
-    label = $sformatf("reset overlap, core %0d and cfg %0d cycles", core_cycles, cfg_cycles);
+    label = $sformatf("reset overlap, core %0d and cfg %0d cycles from E", core_cycles, cfg_cycles);
+    if (on_cfg_edge) label = {label, " at a cfg_clk edge"};
+    else label = {label, " after a cfg_clk edge"};
     stop_traffic();
     wait_quiet(4000);
     table_values[0] = 32'h0000_0000;
@@ -2106,6 +2111,7 @@ module fcu_tb;
     record_taken = 1'b1;
     wait_cycles(4);
     cfg_wait();
+    if (!on_cfg_edge) @(tick);
 
     // core reset, then the configuration reset at the next cfg_clk edge
     core_rst_n = 1'b0;
@@ -2113,7 +2119,7 @@ module fcu_tb;
     both_low   = core_low + 1;
     core_high  = both_low + core_cycles;
     cfg_high   = both_low + cfg_cycles;
-    for (int i = 0; i < 4; i++) push_clear(table_values[0], row_base(4 * (200 + 8 * round) + 2 * i), 24'(256 * 2));
+    for (int i = 0; i < 4; i++) push_clear(table_values[0], row_base(4 * (200 + 3 * round) + 2 * i), 24'(256 * 2));
     note($sformatf("%s: core_rst_n low at edges %0d to %0d, cfg_rst_n low at edges %0d to %0d",
                    label, core_low, core_high - 1, both_low, cfg_high - 1));
 
@@ -2208,10 +2214,12 @@ module fcu_tb;
   endtask
 
   task automatic test_reset_overlap();
-    reset_overlap_round(0, 6, 6);
-    reset_overlap_round(1, 7, 7);
-    reset_overlap_round(2, 8, 8);
-    reset_overlap_round(3, 7, 8);
+    for (int variant = 0; variant < 2; variant++) begin
+      reset_overlap_round(4 * variant, 6, 6, variant == 0);
+      reset_overlap_round(4 * variant + 1, 7, 7, variant == 0);
+      reset_overlap_round(4 * variant + 2, 8, 8, variant == 0);
+      reset_overlap_round(4 * variant + 3, 7, 8, variant == 0);
+    end
   endtask
 
   // ==========================================================================
@@ -2236,7 +2244,9 @@ module fcu_tb;
     int          last_edge;
     logic [31:0] value;
 
-    label = $sformatf("AXI reset of %0d cfg_clk cycles, %s held", length, read_held ? "read data" : "write response");
+    label = $sformatf("AXI reset of %0d cfg_clk cycles, ", length);
+    if (read_held) label = {label, "read data held"};
+    else label = {label, "write response held"};
     value = random32();
     axi_write(REG_CLEAR_VALUE + 12'h4, value, 4'hF, RESP_OKAY);
 

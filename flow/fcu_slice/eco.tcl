@@ -53,8 +53,8 @@ foreach net [$block getNets] {
 # The gated branches of the arbiters reach registers below the banks, above
 # them and in the channel between banks 2 and 3 from one buffer on the
 # banks' west side (up to 53 um of wire). The slow pins of a net are split
-# into those groups, and each group of two or more gets a buffer at its
-# centre; the placer moves a buffer that would sit on a bank to the
+# into those groups, and each group gets a buffer at its centre, a lone pin
+# one beside it; the placer moves a buffer that would sit on a bank to the
 # nearest free site.
 set clock_slew_target 50.0
 set clock_buffer      BUFx8_ASAP7_75t_L
@@ -109,9 +109,6 @@ foreach pin [sta::all_registers -clock_pins] {
 set index 0
 dict for {key pins} $slow_pins {
   lassign $key net_name side
-  if {[llength $pins] < 2} {
-    continue
-  }
   set sum_x 0
   set sum_y 0
   foreach pin $pins {

@@ -40,7 +40,7 @@ SB_DEPTH is set at the first synthesis to bring the slice nearest 24,000
 cells (section 9). TRACK_DEPTH exceeds SB_DEPTH, so a full scoreboard can
 occur.
 
-The RTL is frozen at commit 6ff5ef8. A later change to it needs a reason
+The RTL is frozen at commit 401f25c. A later change to it needs a reason
 from a sign-off report, a review or a failing test, and is listed with that
 reason in the run log.
 
@@ -519,6 +519,11 @@ At 54% the core needs 11,058 um2. The core is 125.28 x 89.10 um (1.41:1,
 of the site and the M5 pitch and whose height is a whole number of row
 pairs, so that a mirrored copy keeps its rails. Run S2 of the run log
 starts at 54.0% utilization and reads 53.3% after placement.
+
+The outline was kept when the write unit gained its flight registers and
+two buffer entries (section 6.3). That netlist has 26,615 cells with 2,888
+flops, and run S10 starts at 55.9% of the same core, within the
+floorplan's band of 54 +- 2%.
 
 10 Power
 ========

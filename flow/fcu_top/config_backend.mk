@@ -18,10 +18,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(TOP_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(TOP_DIR)/cts_post.tcl
 
-# Mean latency of the slice's port registers at SS in its own run, which
-# its views count into every arc at its pins. The views' clock tree path
-# (336 ps) is that of its latest register.
-export SLICE_CLOCK_LATENCY = 287
+# Mean latency of the slice's port registers at SS in its final run, which
+# its views count into every arc at its pins (make slice-latency, run S10:
+# 256.8 ps, 239.1 to 279.5 ps over 150 registers). The views' clock tree
+# path (332 ps) is that of its latest register.
+export SLICE_CLOCK_LATENCY = 257
 
 # Hold is repaired with margin at the fast corner, because flat timing
 # reads hold at the slice pins 4 to 6 ps worse than the slice views do.

@@ -2,11 +2,12 @@
 // fcu_after_next_bind.sv : surviving mutant's stuck gate bound into fcu_slice
 // ==========================================================================
 
-// Mutant 16 of the slice's sign-off draw holds the OR that adds next_q[5]
-// into above(next_q)[10] at 1 in bank 0's after_next. The same gate is
-// checked in all four banks. Held at 1, the gate sets that bit whatever its
-// input, so at other depths the entry is taken as SB_DEPTH - 2, the same
-// place below the last entry, and input 5 is kept.
+// The slice's surviving mutant (16 of run S9's draw, 17 of run S10's)
+// holds the OR that adds next_q[5] into above(next_q)[10] at 1 in bank 0's
+// after_next. The same gate is checked in all four banks. Held at 1, the
+// gate sets that bit whatever its input, so at other depths the entry is
+// taken as SB_DEPTH - 2, the same place below the last entry, and input 5
+// is kept.
 bind fcu_slice fcu_after_next_check #(
   .SB_DEPTH    (SB_DEPTH),
   .STUCK_CALL  (0),

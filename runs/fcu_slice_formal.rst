@@ -12,6 +12,11 @@ mutated netlist of the draw the gate adds ``next_q[5]`` into bit 10 of
 ``oldest_after()`` for ``after_next``. That call then reads 1 for entry 10
 whatever ``next_q`` holds.
 
+In the draw of run S10 (commit 6cef7ad) the one survivor is mutant 17,
+the same gate. Its select in that draw's mutated netlist ORs into the chain
+that adds bits 0 to 9 of the search input, after bit 5, and the chain's end
+is bit 10 of the vector that bank 0's ``after_next`` reads.
+
 The result changes only when bank 0 loads entry 11 as its next range
 while entry 10 and at least one of entries 0 to 9 are open for bank 0.
 The mutant then picks entry 10, and the RTL picks the lowest open entry

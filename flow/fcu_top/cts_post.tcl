@@ -267,7 +267,9 @@ report_top_figures cts_tree
 # --------------------------------------------------------------------------
 # Setup and hold repair
 # --------------------------------------------------------------------------
-repair_timing_helper
+# Hold takes about 1,700 buffers here, past the default cap of a fifth of
+# the cells (RSZ-0060).
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 global_connect

@@ -18,13 +18,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(TOP_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(TOP_DIR)/cts_post.tcl
 
-# Mean latency of the slice's port registers at SS in its final run, which
-# its views count into every arc at its pins (make slice-latency, run S10:
-# 256.8 ps, 239.1 to 279.5 ps over 150 registers). The views' clock tree
-# path (332.5 ps) is that of its latest register. Balanced to 333 ps, the
-# top needed more hold buffers after its tree than repair_timing allowed
-# (RSZ-0060, run T10).
-export SLICE_CLOCK_LATENCY = 257
+# The slice pins are clocked ahead of the top registers by the slice
+# view's longest clock tree path at SS (332.5 ps for run S10), so that no
+# slice register is clocked after the top's. The L2 write and lookup pins
+# run straight from die ports, and their nets take no cell (slice_ports.tcl),
+# so hold there rests on this balance alone. Their input registers lie at
+# the late end of the slice's tree: balanced to the port registers' mean
+# (256.8 ps, make slice-latency), run T9 missed hold there by 35.3 ps at FF.
+export SLICE_CLOCK_LATENCY = 333
 
 # Hold is repaired with margin at the fast corner, because flat timing
 # reads hold at the slice pins 4 to 6 ps worse than the slice views do.

@@ -89,14 +89,6 @@ set_input_delay  {*}$core -min 0   $slice_in
 set_output_delay {*}$core -max 380 $slice_out
 set_output_delay {*}$core -min 0   $slice_out
 
-# The flow repairs hold on the L2 inputs with 50 ps in hand. Routing
-# slowed the slices' clock branch, and in run T9 these pins went from
-# hold met at global route to 35.3 ps short at FF after routing, where no
-# repair reached them. Sign-off reads the 0 above.
-if {![info exists ::env(SIGNOFF_MODE)]} {
-  set_input_delay {*}$core -min -50 $slice_in
-}
-
 # AXI4-Lite on cfg_clk
 set axi_in  [get_ports {axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb* axi_bready axi_arvalid axi_araddr* axi_rready}]
 set axi_out [get_ports {axi_awready axi_wready axi_bvalid axi_bresp* axi_arready axi_rvalid axi_rdata* axi_rresp*}]

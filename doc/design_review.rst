@@ -80,15 +80,16 @@ M2    A write checked in the cycle in which its bank    serious   Such a write i
       skip the word
 D3    The divider's toggle waited for a cfg_clk reset   serious   The toggle resets from both raw resets, six core  test=reset_both; four-state
       copy, which has no clock while the toggle is                cycles after they are seen, so the register       run (xcheck) of the top's
-      held, so a gate-level power-up never left X                 block has its reset before cfg_clk stops          netlist with the slice's, on
-                                                                  (specification 2.2)                               both final netlists in make
-                                                                                                                    signoff (not yet run) and on
-                                                                                                                    the synthesized top with the
-                                                                                                                    placed slice in CI. Open: in
-                                                                                                                    CI the AXI readies are unknown
-                                                                                                                    from cycle 8 until after the
-                                                                                                                    release at cycle 16, before
-                                                                                                                    the register block's reset
+      held, so a gate-level power-up never left X                 block has its reset before cfg_clk stops          final netlist with the
+                                                                  (specification 2.2)                               slice's in make signoff,
+                                                                                                                    which fails (open): the
+                                                                                                                    divider's enable starts
+                                                                                                                    unknown, and the register
+                                                                                                                    block sees only unknown
+                                                                                                                    cfg_clk edges before the
+                                                                                                                    clock stops. CI runs xcheck
+                                                                                                                    on the RTL and the placed
+                                                                                                                    slice only
 ====  ================================================  ========  ================================================  ==============================
 
 Rows R1 to R12 come from the review of the plan, rows S1 to S4 from a second

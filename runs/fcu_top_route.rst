@@ -603,3 +603,65 @@ at +10.1 ps at FF at worst, and setup across the boundary (+8.5 ps at SS,
 u_core_reset into the l2w_ready registers of slices 3 and 7). It failed
 on one path inside the top, cmd_valid to the command clock gate's enable
 at -0.5 ps at SS, which sign-off read at +18.7 ps or better.
+
+11 Runs T9 to T12: the top against slice run S10
+================================================
+
+Runs T9 to T12 take the top from synthesis against the views of slice run
+S10 (runs/fcu_slice_s10.rst) with ``make top-eco2``, the RTL of commit
+401f25c and the west port field of runs T7 and T8 (section 10): the
+spine's first M5 pair 3 um in from the west edge and the west M4 pins
+three tracks apart. Each reads the slices' clock latency from
+SLICE_CLOCK_LATENCY.
+
+Run T9 balanced the top's registers to the mean clock latency of the
+slice's port registers, 256.8 ps at SS (``make slice-latency``), 257 ps.
+Six buffers put the top registers at 509.6 ps at SS. Detailed routing
+ended with no violation after 4 passes in 21 minutes on 8 threads:
+
+.. code-block:: text
+
+   [INFO FLW-0712] 6 buffers ahead of the top trees, slice pins 263.8 ps, core_clk 509.6 ps, cfg_clk 592.8 ps at SS
+   violations after each pass: 3,100  471  294  0
+
+Hold at the slices' L2 input pins had read +11.1 ps at FF at global
+routing and read -35.3 ps after routing:
+
+.. code-block:: text
+
+   Startpoint: lkp_addr[149] (input port clocked by core_clk)
+   Endpoint: u_slice_4 (rising edge-triggered flip-flop clocked by core_clk)
+                             0.00  292.04 v input external delay
+                    28.14    6.89  199.23 ^ u_slice_4/core_clk (fcu_slice)
+                             8.00  207.23   clock uncertainty
+                           120.71  327.94   library hold time
+                                   -35.32   slack (VIOLATED)
+
+The input's external delay counts from the top's reference register,
+clocked at 292.04 ps at FF.
+
+Routing slowed the slice branch of the tree (clkbuf_slices_1 took a
+141.8 ps slew at FF on its input wire). The view's hold arc at those pins
+is up to 120.7 ps at FF and 194.6 ps at SS, because their input registers
+lie at the late end of the slice's tree (279.5 ps against the mean of
+256.8 ps). The L2 port nets are kept from repair (slice_ports.tcl), since
+no row lies between those ports and the slice pins, so only the clock
+balance can give them hold. The first pass of the routed ECO found 855
+fast-corner hold endpoints and left the worst at -64.0 ps, and the run was
+stopped.
+
+Run T10 balanced to the view's longest clock tree path, 332.5 ps at SS,
+as run T8 did: ten buffers, top registers at 605.2 ps. Its tree stage
+stopped when hold repair reached repair_timing's buffer cap:
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 1723 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+Run T11 went back to 257 ps with a flow-only minimum input delay of -50 ps
+on the L2 inputs, meant to make the tree stage pad them. The tree stage
+left them at -64.2 ps, because their nets are kept from repair, and the
+run was stopped in routing. The change was taken out.
+
+@@T12SECTION@@

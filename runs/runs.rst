@@ -34,6 +34,13 @@ T5     fcu_top    ECO, cut off   +17.5 ps    not read   +10.3 ps   n/a       n/a
 S8     fcu_slice  ECO, cut off   not read    not read   not read   n/a       n/a    not read     fcu_slice_s7
 S9     fcu_slice  sign-off       +19.7 ps    0          +12.1 ps   0         0      3,411 um2    fcu_slice_s7
 T6     fcu_top    sign-off       +28.6 ps    0          +7.2 ps    0         0      1,394 um2    fcu_top_route
+S10    fcu_slice  sign-off       +15.2 ps    0          +7.6 ps    0         0      3,622 um2    fcu_slice_s10
+T9     fcu_top    ECO, stopped   -92.9 ps    -188 ps    -35.3 ps   0         0      1,385 um2    fcu_top_route
+                                 (flow)                 (L2 pins)
+T10    fcu_top    tree, stopped  not read    not read   not read   n/a       n/a    not read     fcu_top_route
+T11    fcu_top    routing,       -160.7 ps   -486 ps    -38.9 ps   0         n/a    1,385 um2    fcu_top_route
+                  stopped        (flow)                 (flow)
+@@T12ROW@@
 =====  =========  =============  ==========  =========  =========  ========  =====  ===========  ===============
 
 Run S1 had SB_DEPTH 16, and run S2 and later have 12. Run T1 placed the top
@@ -197,3 +204,26 @@ met slack in sign-off after a third routed ECO pass that gave a slow net
 a repeater, and failed gatesim at one random start, on the slice's check
 arming. Neither run is signed off, so their flow changes are kept off the
 main line.
+
+Four faults at the ports changed the RTL, which is now frozen at commit
+401f25c (fcu_slice_s10.rst, section 1). Each change has a check in the
+bench that failed on the RTL of commit aafea59: writes lost after both
+resets overlap for 6 to 8 core cycles, BVALID and RVALID high for three
+cfg_clk edges into a cfg reset, writes alone placed at a third of a write
+per cycle, and the assertions' arming, which failed run T8's gatesim.
+Run S10 is the slice with that RTL, ``make slice-publish`` at commit
+c44769f, whose sign-off (commit 598f0e9) ended SIGNOFF PASS with 27
+checks. Its first synthesis started at 56.3% of the fixed outline, and
+the flight entries were trimmed before the run (fcu_slice_s10.rst,
+section 2). Its routed ECO first left two clock pins over 60 ps at TT,
+and a lone slow pin now gets its own buffer.
+
+Runs T9 to T12 took the top against run S10's views with the west port
+field of runs T7 and T8 (fcu_top_route.rst, section 11). Run T9, balanced
+to the slice's port-register mean latency of 257 ps, routed clean in 4
+passes and missed hold at the L2 input pins by 35.3 ps at FF, whose nets
+take no cell. Run T10, balanced to the view's longest clock tree path of
+333 ps, stopped in its tree stage at repair's buffer cap. Run T11 tried a
+flow-only hold margin on the L2 inputs, which their kept nets ignore, and
+was stopped. @@T12TEXT@@
+

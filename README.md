@@ -11,49 +11,39 @@ cycle. It is built in ASAP7 for 1.06 GHz as eight hardened copies of
 
 ![Routed slice](runs/fcu_slice_route.png)
 
-The routed slice (run S9): routing by layer, the four SRAM banks in dark
+The routed slice (run S10): routing by layer, the four SRAM banks in dark
 grey with their M5 and M6 grid, and the sensor keep-out hatched in red at
 the north-west corner.
 
 ![Routed top](runs/fcu_top_route.png)
 
-The routed top (run T6, after its second timing ECO pass): the eight
-slices as their abstracts, with their M5 and M6 grid and keep-outs,
-around the spine of top logic in the middle.
+@@TOPPICTURE@@
 
 ## Status
 
-Both levels are signed off. The slice's run S9 ends SIGNOFF PASS with 27
-checks, and the top's run T6, built against run S9's views, ends
-SIGNOFF PASS with 29 checks, DRC, LVS, timing at every corner in both
-modes, clock-pin slew and IR among them in both. Flat timing of the
-whole die, with run S9's netlist and extraction in all eight copies,
-meets setup and hold at every corner in both modes, and the flat static
-IR of the whole die, the main acceptance item, is within 3% per rail at
-1.25 times the power-virus load. `make signoff` from a clean checkout
-(run M1) rebuilt both levels in 4 hours 37 minutes, identical to runs S9
-and T6 in every netlist, database, view, extraction and GDS, so their
-sign-offs stand for it, and ran every sign-off step and project script
-with each passed (runs/make_signoff.rst). It ran in two parts, since
-the whole takes about seven hours here: the build and the slice's
-sign-off at commit f1b9f0d, then, resumed in the same folder at commit
-27ea9ee with the built stages kept, both sign-offs and every script in
-2 hours.
+The RTL is frozen at commit 401f25c. Against the RTL of commit aafea59 it
+mends three faults at the ports and one weakness of the checks, each with
+a check in the bench that failed before and passes now:
 
-The build machine was replaced again after run M1. The slice was rebuilt
-with `make slice-publish` (59 minutes) with the figures of run S9, and
-runs T7 and T8 took the top against it with the slices' clock latency
-read from their view and a clear west port field. Neither is signed off
-(open items below), so their flow changes are not on the main line and
-the figures below stay those of runs S9 and T6.
+- both resets overlapping for 6 to 8 core cycles reset the unit a second
+  time after the ports had reopened, and accepted writes were lost (the
+  divider's toggle reset now needs both reset pins asserted);
+- BVALID and RVALID stayed high for three cfg_clk edges into a cfg reset
+  (both now fall at the edge that samples it);
+- writes alone were placed at a third of a write per cycle. A write that
+  is read and written back now waits for its write-back in a flight
+  register of its bank while the next write is planned, and the write
+  buffer holds 6 (WBUF_DEPTH), so writes in a rotation of the banks are
+  accepted at one per cycle;
+- the assertions armed on a random start value of a reset copy, which
+  failed run T8's gatesim; they now arm after eight reset cycles in a row.
 
-The build machine was replaced after runs S8 and T5, and the build
-folder went with it. The slice was rebuilt from the committed files with
-`make slice-publish` (run S9), and the top with `make top-route`,
-`make top-eco` and `make top-eco2` (run T6); detailed routing of run T6
-was started by hand from its global route on 8 threads, which `make
-top-route` now gives it (TOP_DRT_CORES). The RTL is frozen at commit aafea59, which after 6ff5ef8
-only arms the slice assertions after the first reset.
+The slice was laid out again from synthesis as run S10, whose sign-off
+ends SIGNOFF PASS with 27 checks (runs/fcu_slice_s10.rst). Its netlist
+has 26,615 cells, and it starts at 55.9% of the outline fixed at the
+first RTL freeze, within the floorplan's band of 54 +- 2%.
+
+@@TOPSTATUS@@
 
 The figures below name their run and commit. The runs are listed in the
 run log (runs/runs.rst).
@@ -163,9 +153,11 @@ python3-matplotlib; both targets install what is missing with apt.
 | `make slice-place`, `make slice-final`, `make slice-eco-vt`, `make slice-eco`, `make slice-eco2`, `make slice-publish` | the slice flow through placement, to GDS, its threshold-swap ECO, its two ECOs with new cells and routing, and the final views for the top in build/slice_views |
 | `make top-place`, `make top-final`, `make top-eco-vt`, `make top-eco`, `make top-eco2` | the top flow through placement, to GDS, its threshold-swap ECO and the two passes of its timing ECO with routing (TOP_VARIANT=route SLICE_VIEWS=build/slice_views for the final top) |
 | `make flat-ir`, `make flat-timing` | the flat IR of the whole die and the flat timing of the hierarchy |
-| `make xcheck`, `make scan-shift`, `make vt-share`, `make sram-power` | the four-state run (RTL, the slice's netlist in the top's RTL, and the top's netlist with the slice's), the scan shift run, the Vt share and the SRAM power share |
+| `make xcheck`, `make scan-shift`, `make vt-share`, `make sram-power` | the four-state run (RTL, the slice's netlist in the top's RTL, and, in make signoff, the top's netlist with the slice's), the scan shift run, the Vt share and the SRAM power share |
 | `make formal` | the formal proofs that the slice's surviving mutant never changes the walker's choice and that the top keeps the subrange port rule, each with a refuted bad case |
 | `make formal-depths` | the same proofs, refuted cases and reach cover at SB_DEPTH 8 and 24, outside CI |
+| `make write-waits` | the bench's power virus with counters of why each slice's write plan waits, outside CI |
+| `make slice-latency` | the final slice's port-register clock latency at SS, for the top's SLICE_CLOCK_LATENCY |
 
 Results go to `build/`, which is not part of the repository.
 

@@ -103,7 +103,7 @@ if {$step eq "typ"} {
   # (lkp_state_valid[3]) with the L2 input pins 70 ps clear, and neither
   # port net takes a cell. With one padding buffer less the two lie near
   # the middle of that window. The buffer at the head of the chain goes,
-  # until PADDING_KEPT remain, so a second pass removes none.
+  # until nine remain, so a second pass removes none.
   set padding_kept 9
   proc padding_buffers {block} {
     lmap inst [$block getInsts] {expr {[string match clkpad_* [$inst getName]] ? $inst : [continue]}}
@@ -237,7 +237,13 @@ if {$step eq "typ"} {
   # and unit configuration nets, each one buffer driving six slices.
   repair_design -slew_margin 10 -cap_margin 10
   eco_figures slow_slew
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
+
+  # Setup is repaired only where it is missed: on run T12's second pass,
+  # with setup met by 6.8 ps, repair_timing crashed while rebuffering
+  # inside its margin (signal 11 in GlobalRouter::getPinGridPositions).
+  if {[sta::worst_slack_cmd max] < 0} {
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
+  }
 }
 if {$step ne "typ"} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \

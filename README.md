@@ -50,28 +50,29 @@ run log (runs/runs.rst).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| static IR, whole die, 1.25 x virus load | at most 3% per rail | VDD 1.61%, VSS 1.39% | flat IR on S9 and routed T6, 5bf6186 |
-| static IR, top level (slices as macros), virus load | at most 1.6% per rail | VDD 0.70%, VSS 0.69% | sign-off T6, a0ab0c4 |
-| static IR, slice, virus load | at most 0.8% per rail | VDD 0.27%, VSS 0.28% | sign-off S9, a2bd8dc |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | sign-off S9, a2bd8dc |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | sign-off T6, a0ab0c4 |
-| slice setup and hold, SS and FF, both modes | slack not negative | setup +19.7 ps, hold +12.1 ps | sign-off S9, a2bd8dc |
-| top setup and hold, SS and FF, both modes | slack not negative | setup +28.6 ps, hold +7.2 ps | sign-off T6, a0ab0c4 |
-| slice clock-pin slew at TT | at most 60 ps | 45.0 ps, 0 of 2,763 pins over | sign-off S9, a2bd8dc |
-| top clock-pin slew at TT | at most 60 ps | 36.8 ps, 0 of 1,487 pins over | sign-off T6, a0ab0c4 |
-| DRC, LVS, GDS, both levels | clean, no class beyond a stock block's | passed (top deck on 223 of 1,113 windows) | sign-off S9, a2bd8dc, and T6, a0ab0c4 |
-| flat timing across the hierarchy, every corner and mode | slack not negative | setup +10.5 ps, hold +7.2 ps (boundary +31.3 / +12.2 ps) | flat timing T6 and S9, 7c49279 |
-| sweep rate, aligned clear | 64 tiles/cycle/slice | 64.0 | sign-off S9, a2bd8dc |
-| lookup latency | at most 7 cycles | 5 | sign-off S9, a2bd8dc |
-| bench on RTL and netlists | every run passes | 15 of 15 runs, gatesim 24 of 24 at each level | sign-off S9, a2bd8dc, and T6, a0ab0c4 |
-| mutants caught, fcu_top | 85% / 70% | 30 of 30 / 20 of 20 | sign-off T6, a0ab0c4 |
-| mutants caught, fcu_slice | 85% / 70% | 29 of 30 / 20 of 20 (28 of 30 by the top's bench alone, which binds at a release) | sign-off S9, a2bd8dc |
-| coverage, lines and branches | 90% | slice 99.5% / 99.4%, top 99.7% / 99.7% | sign-off S9, a2bd8dc, and T6, a0ab0c4 |
-| slice cells | about 24,000 | 25,151 synthesized, 26,988 routed | S9, a2bd8dc |
-| slice starting utilization | 54% | 54.2% (outline 127.44 x 91.26 um, 1.40:1) | S9, a2bd8dc |
-| SLVT share of cells | at most 25% | slice 14.7%, top 7.4% | S9, a2bd8dc, and T6, a0ab0c4 |
-| power, whole die, virus load | (no limit) | 159.6 mW | sign-off T6, a0ab0c4 |
-| power-virus write acceptance | full rate | 0.53 per cycle (open) | bench test=workload, sign-off T6, a0ab0c4 |
+| static IR, whole die, 1.25 x virus load | at most 3% per rail | @@FLATIR@@ | @@FLATIRRUN@@ |
+| static IR, top level (slices as macros), virus load | at most 1.6% per rail | @@TOPIR@@ | @@TOPRUN@@ |
+| static IR, slice, virus load | at most 0.8% per rail | VDD 0.50%, VSS 0.51% | sign-off S10, 598f0e9 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | sign-off S10, 598f0e9 |
+| top sign-off | SIGNOFF PASS | @@TOPSIGNOFF@@ | @@TOPRUN@@ |
+| slice setup and hold, SS and FF, both modes | slack not negative | setup +15.2 ps, hold +7.6 ps | sign-off S10, 598f0e9 |
+| top setup and hold, SS and FF, both modes | slack not negative | @@TOPSLACK@@ | @@TOPRUN@@ |
+| slice clock-pin slew at TT | at most 60 ps | 54.5 ps, 0 of 2,888 pins over | sign-off S10, 598f0e9 |
+| top clock-pin slew at TT | at most 60 ps | @@TOPSLEW@@ | @@TOPRUN@@ |
+| DRC, LVS, GDS, both levels | clean, no class beyond a stock block's | @@DRC@@ | sign-off S10, 598f0e9, and @@TOPRUN@@ |
+| flat timing across the hierarchy, every corner and mode | slack not negative | @@FLATTIMING@@ | @@FLATTIMINGRUN@@ |
+| sweep rate, aligned clear | 64 tiles/cycle/slice | 64.0 | sign-off S10, 598f0e9 |
+| lookup latency | at most 7 cycles | 5 | sign-off S10, 598f0e9 |
+| bench on RTL and netlists | every run passes | slice: 15 of 15 runs, gatesim 24 of 24; @@TOPBENCH@@ | sign-off S10, 598f0e9, and @@TOPRUN@@ |
+| mutants caught, fcu_top | 85% / 70% | @@TOPMUT@@ | @@TOPRUN@@ |
+| mutants caught, fcu_slice | 85% / 70% | 29 of 30 / 20 of 20 (93.3% by the top's bench alone, which binds at a release) | sign-off S10, 598f0e9 |
+| coverage, lines and branches | 90% | slice 99.5% / 97.4%, @@TOPCOV@@ | sign-off S10, 598f0e9, and @@TOPRUN@@ |
+| slice cells | about 24,000 | 26,611 synthesized (23,824 without buffers and ties), 28,741 routed | S10, 598f0e9 |
+| slice starting utilization | 54% | 55.9% (outline 127.44 x 91.26 um, 1.40:1, fixed at the first RTL freeze) | S10, 598f0e9 |
+| SLVT share of cells | at most 25% | @@VT@@ | @@VTRUN@@ |
+| power, whole die, virus load | (no limit) | @@POWER@@ | @@TOPRUN@@ |
+| power-virus write acceptance | full rate | 0.67 per cycle (open) | bench test=workload, sign-off S10, 598f0e9 |
+| writes alone, banks in rotation | one per cycle | 1.0 per cycle | bench test=workload, sign-off S10, 598f0e9 |
 
 Figures that rest on the SRAM's typical-only view or on its 3.5 mW power
 estimate are estimates, which covers every power and IR figure.
@@ -81,56 +82,36 @@ model), the RTL of both levels (frozen), the bench with its reference
 model and the slice-level bench, constraints in both modes, both
 floorplans with their power grids and the top's bump list, scan swap and
 stitching, both levels' back ends to GDS with their threshold-swap and
-routed timing ECOs, the sign-off of both levels, flat timing and flat IR
-of the whole die, and the project's own checks (floorplan, bumps,
-four-state run, scan shift, Vt share, SRAM power share, flat IR, flat
-timing), each seen to fail on a bad input. The one slice mutant that
-survives every bench (mutant 16 of the draw, a gate of the walker's
-next-range search in bank 0) is proven by `make formal` never to change
-the walker's choice in a reachable cycle, for all four banks, so no bench
-can catch it. The proof assumes the subrange port rule at the slice's
-ports, which a second proof shows that the top keeps at all eight slices
+routed timing ECOs, the slice's sign-off, and the project's own checks
+(floorplan, bumps, four-state run, scan shift, Vt share, SRAM power
+share, flat IR, flat timing), each seen to fail on a bad input. The one
+slice mutant that survives every bench (mutant 17 of run S10's draw, 16
+of run S9's, a gate of the walker's next-range search in bank 0) is
+proven by `make formal` never to change the walker's choice in a
+reachable cycle, for all four banks, so no bench can catch it. The proof
+assumes the subrange port rule at the slice's ports, which a second
+proof shows that the top keeps at all eight slices
 (runs/fcu_slice_formal.rst). Open:
 
-- the power-virus write rate, short of full rate (specification 6.3);
+@@TOPOPEN@@
+- the power-virus write rate, 0.67 per cycle against the full rate: the
+  write unit places writes in order from one plan, and a lookup, which
+  always wins its bank, takes the plan's bank in about a quarter of the
+  cycles (specification 6.3, `make write-waits`);
+- the four-state run of the top's netlist with the slice's fails: the
+  divider's enable starts unknown and feeds itself, so cfg_clk carries
+  only unknown edges until the toggle is reset about nine core cycles
+  into the power-up reset, and the register block's outputs, axi_bvalid
+  and axi_rvalid among them, stay unknown until its reset acts after the
+  release. @@XCHECKRUN@@ A real enable register toggles from either start
+  value, which the run cannot show, and no divider change was made. CI
+  runs the four-state check on the RTL and the placed slice only;
 - the formal proofs run at SB_DEPTH 8, 12 and 24 only, not at the other
   allowed depths, and those at 8 and 24 (`make formal-depths`, about ten
   minutes) are not part of CI (runs/fcu_slice_formal.rst, sections 3.1
   and 4.1);
-- the top's clock tree takes the slice's clock latency (287 ps) from
-  run S3 by hand, where the views of a later slice give their own. Runs
-  T7 and T8 read it from the view of run S9 (176.5 to 294.8 ps at SS).
-  Balanced to the middle of that range, run T7 missed hold at the slices'
-  L2 write and lookup pins by 20.7 ps at FF; balanced to its longest
-  path, run T8 met setup (+18.7 ps) and hold (+10.1 ps) in sign-off. With
-  the spine's first M5 pair moved 3 um in from the west edge, both routed
-  clean in 7 passes (22 and 27 minutes, against 76 for run T6). Run T8 is
-  not signed off, and its flow changes are kept off the main line, on
-  the branch top-latency (runs/fcu_top_route.rst, section 10);
-- the slice's assertions arm on the first cycle in which its reset copy
-  reads low, which random start values of the reset registers can give
-  before the core reset arrives. The top's gatesim from random starts then
-  failed on every final-netlist test of run T8 at one seed (seed 2,
-  subrange_not_empty at 2,000 ps), while runs T6 and T8 before its third
-  ECO pass passed it. Mending it changes the frozen RTL;
-- the four-state run of the top's netlist with the slice's fails.
-  `make signoff` runs it on both final netlists, which have not been run
-  yet (run M1 ran the slice's final netlist in the top's RTL only), and
-  CI on the top's synthesized netlist with the placed slice. On that
-  pair (`make xcheck` after `make ci-flow`) the AXI4-Lite readies are
-  unknown from cycle 8 to cycle 24 with the RTL of commit 40f3d24, and
-  to cycle 21 with that of commit badce86, where the bench wants them
-  known from cycle 8 and both resets are released at cycle 16. The
-  divider's enable powers up unknown, so cfg_clk has only unknown edges
-  until the toggle is reset at cycle 9 and stops, and the register block
-  takes its reset after the release. The RTL run passes, because an RTL
-  flop takes an unknown clock edge as a rising one. The interface
-  description (section 5) says that after power-up the register block
-  has had no clock edge until the reset extension, which the bench does
-  not allow for;
-- the top's DRC deck ran on 223 of the die's 1,113 windows in sign-off,
-  and on another draw of 223 (`--only drc --seed 2`, passed); the other
-  windows were not run.
+- the DRC decks ran on a draw of windows in sign-off (slice: 36 of 130,
+  top: @@TOPDRCWIN@@); the other windows were not run.
 
 `signoff/pending` lists the open items and two locked limits that differ
 from the statement of work (the planned cell counts).

@@ -522,7 +522,7 @@ starts at 54.0% utilization and reads 53.3% after placement.
 
 The outline was kept when the write unit gained its flight registers and
 two buffer entries (section 6.3). That netlist has 26,615 cells with 2,888
-flops, and run S10 starts at 55.9% of the same core, within the
+flops, and run S10 starts at 55.8% of the same core, within the
 floorplan's band of 54 +- 2%.
 
 10 Power

@@ -349,3 +349,25 @@ top (commit 5bf6186).
 The routed top draws 1.85 mW against 1.27 mW placed, and the worst drops
 stay where section 9 found them, at SRAM pins on the die's east edge.
 runs/fcu_ir_map.png is now this run's map.
+
+11 Run on the slice of run S10 and the routed top of run T12
+=============================================================
+
+``make flat-ir flat-ir-record`` on the views of slice run S10 and the top
+of run T12 after both passes of its timing ECO (variant eco2), with the
+top's own extraction and the activity of sign-off's power check (commit
+f37a28c):
+
+.. code-block:: text
+
+   load: slice 20.372 mW (14.000 mW in 4 SRAMs), top cells 1.953 mW, 8 slice copies, total 164.933 mW, scaled by 1.25
+   VDD  worst drop        10.25 mV   1.63 %  at (522.85, 196.43) um M4 in u_slice_3 (slice (125.41, 81.41))
+   VSS  worst drop        11.01 mV   1.75 %  at (64.48, 197.10) um M1 in u_slice_0 (slice (62.32, 82.08))
+   FLAT IR PASS: worst of VDD, VSS against 3 % at 1.25 times the load (26 s)
+
+The slice draws 20.37 mW against run S9's 19.64 mW, since the power
+virus now places 0.67 writes per cycle in each slice against 0.53. VDD's
+worst drop stays at the SRAM pins on the die's east edge. VSS's moved to
+the slice's clock buffer clkbuf_2_3_0_core_clk_regs in slice 0, where the
+slice's own sign-off also finds its worst drop. runs/fcu_ir_map.png is
+now this run's map.

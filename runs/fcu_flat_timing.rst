@@ -359,3 +359,51 @@ own sign-off: cmd_valid into the command clock gate's enable. The two
 count the port's delay from different references (section 9: flat
 timing takes the top register nearest the mean of the top's own
 registers), so this port budget is 20 ps tighter flat; both meet it.
+
+11 Run on the routed top of run T12 and slice run S10
+=====================================================
+
+``make flat-timing FLAT_JOBS=6`` (commit f37a28c) timed the routed top of
+run T12 after both passes of its timing ECO with the netlist and SPEF of
+slice run S10 in all eight copies, against both levels' own sign-off
+reports.
+
+.. code-block:: text
+
+   mode   corner check   slice own  slice flat  top own  top flat
+   func   SS     setup        15.2        15.2      6.6     -16.6
+   func   SS     hold         19.1        19.7      6.7       1.9
+   func   TT     setup       245.3       245.3     83.1      69.5
+   func   TT     hold         17.1        17.5     12.0      -5.3
+   func   FF     setup       311.4       367.0    120.5     100.2
+   func   FF     hold          7.6         8.1      4.9     -10.5
+   shift  SS     setup      9072.2      9072.2   4421.6    4350.6
+   shift  SS     hold         19.1        19.7      6.7       1.9
+   shift  TT     setup      9289.1      9302.3   4537.2    4481.3
+   shift  TT     hold         17.1        17.5     12.0      -5.3
+   shift  FF     setup      9342.9      9424.0   4599.2    4557.5
+   shift  FF     hold          7.6         8.1      4.9     -10.5
+   FAIL: setup WNS -16.6 ps, TNS -29.7 ps [func SS]
+   FAIL: hold WNS -5.3 ps, TNS -17.7 ps [func TT]
+   FAIL: hold WNS -10.5 ps, TNS -75.4 ps [func FF]
+   FAIL: hold WNS -5.3 ps, TNS -17.7 ps [shift TT]
+   FAIL: hold WNS -10.5 ps, TNS -75.4 ps [shift FF]
+   FLAT_TIMING FAIL
+
+Inside the copies every session meets timing. Five sessions miss on the
+top or across the boundary:
+
+- setup at SS, -16.6 ps, core_rst_n into u_divider.hold_count[2], which
+  the top's sign-off reads at +6.6 ps. The path runs through the toggle
+  reset, which now also needs both reset pins, and its port delay counts
+  from a different reference here (section 9);
+- setup at SS, -6.9 and -6.3 ps, u_regs.cfg_window[11] into window_q[11]
+  of slices 3 and 7, the two slices farthest from the register block;
+- hold at FF (-10.5 ps) and TT (-5.3 ps), the lkp_state_valid register
+  of slices 3 and 7 to its die port. Sign-off reads +4.9 ps at FF through
+  the slice's view, so flat timing reads this path 15 ps worse. The L2
+  output nets take no cell, so only the top's clock balance can move it,
+  against the L2 input pins' hold at the other end of the window
+  (fcu_top_route.rst, section 11).
+
+No ECO was run for these; they are open items.

@@ -2,9 +2,9 @@
 .. fcu_slice_s10.rst : slice run S10, the write-unit and reset repairs
 .. ==========================================================================
 
-=================================================
+===================================================
 fcu_slice run S10: the write-unit and reset repairs
-=================================================
+===================================================
 
 1 RTL changes
 =============
@@ -55,7 +55,7 @@ and the run was stopped at placement. The flight entries then took the
 word, tile and bits of their write from the bank's hold registers, which
 already held them, and the walker's check for older writes left the flight
 entries out, since the bank holds their word until the write-back. Run S10
-synthesized 26,615 cells with 2,888 flops and starts at 55.9%.
+synthesized 26,615 cells with 2,888 flops and starts at 55.8% (the floorplan check of make signoff).
 
 3 Flow
 ======
@@ -101,3 +101,27 @@ at SS, for the top's tree:
 .. code-block:: text
 
    [INFO FLW-0622] port registers of core_clk at slow: mean 256.8 ps, 239.1 to 279.5 ps over 150 registers; all registers' mean 256.9 ps
+
+4 Sign-off
+==========
+
+``signoff run signoff/fcu_slice.toml --record`` at commit 598f0e9 (4
+threads, 20 minutes) ended SIGNOFF PASS with 27 checks and wrote
+runs/signoff.csv. A run before it without --record passed the same 27
+checks and failed only record, whose figures had moved with the RTL.
+
+.. code-block:: text
+
+   setup/func/SS: 0.015186 ns (at least 0), u_l2_write.g_queue[5].tile_q[7]$_DFFE_PP_/QN to u_walker.g_bank[3].g_group[0].u_done_gate.u_icg/ENA
+   hold/func/FF: 0.007576 ns (at least 0), u_lookup.input_address[8]$_DFF_P_/QN to u_lookup.decode_address[8]$_DFF_P_/SI
+   slew/func/TT: 54.537 ps (at most 60), u_lookup.decode_address[12]$_DFF_P_/CLK; 0 of 2888 pins over
+   drop/VDD: 0.49905 % (at most 0.8), 3.14 mV at clkbuf_2_3_0_core_clk_regs (62.316, 81.81)
+   drop/VSS: 0.51206 % (at most 0.8), 3.23 mV at clkbuf_2_3_0_core_clk_regs (62.316, 82.08)
+   all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent); see /var/cache/fcu-build/signoff/fcu_slice/mutants/mutants.csv
+   PASS  gatesim      24 of 24 items passed, 1054 s
+   PASS  drc          3 of 3 items passed, 1088 s
+   SIGNOFF PASS fcu_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The surviving mutant is 17 of this draw, the gate of run S9's mutant 16
+(fcu_slice_formal.rst, section 1). The DRC deck ran on 36 of the die's
+130 windows.

@@ -664,4 +664,109 @@ on the L2 inputs, meant to make the tree stage pad them. The tree stage
 left them at -64.2 ps, because their nets are kept from repair, and the
 run was stopped in routing. The change was taken out.
 
-@@T12SECTION@@
+Run T12 balanced to 333 ps again, with the tree stage's repair allowed up
+to 40% of the cells as buffers (``repair_timing_helper -max_buffer_percent
+40``). The flow's figures at each stage follow. As in section 9, setup
+includes the scan paths that sign-off times in the shift mode only, and
+the tree and route stages read hold into cfg_clk with both corners in one
+session.
+
+===========================  =========  =========  ========  ======  ======
+stage                        setup WNS  setup TNS  hold WNS  DRC     cells
+===========================  =========  =========  ========  ======  ======
+clock tree, before repair    -179.0 ps  -1,534 ps  -64.8 ps          7,685
+clock tree, repaired         -152.1 ps  -806 ps    +0.6 ps           9,467
+global route, repaired       -152.5 ps  -716 ps    -18.2 ps          9,583
+detailed route, 5 passes                                     0
+final report                 -118.5 ps  -384 ps    -6.4 ps           9,583
+===========================  =========  =========  ========  ======  ======
+
+Detailed routing took 23 minutes on 8 threads, with CI's dry run beside
+it:
+
+.. code-block:: text
+
+   [INFO FLW-0712] 10 buffers ahead of the top trees, slice pins 263.8 ps, core_clk 605.2 ps, cfg_clk 671.2 ps at SS
+   violations after each pass: 2,978  423  273  9  0
+
+The threshold-swap sessions, one corner each, read setup +13.1 ps at SS
+and found the slices' L2 output pins 3.05 ps short of hold at FF, with
+the L2 input pins about 70 ps clear:
+
+.. code-block:: text
+
+   Startpoint: u_slice_3 (rising edge-triggered flip-flop clocked by core_clk)
+   Endpoint: lkp_state_valid[3] (output port clocked by core_clk)
+    4.77  158.76 ^ u_slice_3/core_clk (fcu_slice)
+  203.32  362.08 ^ u_slice_3/lkp_state_valid (fcu_slice)
+    0.20  357.28 ^ g_queue[1].u_queue.sub_last[12]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+    8.00  365.28   clock uncertainty
+           -3.05   slack (VIOLATED)
+
+The L2 pins thus hold the top registers to a window at FF: late enough
+for the input pins' hold arcs (up to 120.7 ps after the slice pin) and
+early enough for the output pins' clock-to-output (203.3 ps for
+lkp_state_valid). The slice pins' own arrivals spread over 161.8 to 172.0
+ps at FF, which takes most of that window. The first step of the routed
+ECO (eco.tcl) now removes the head of the padding chain until nine
+buffers remain, and routes the merged net again; on the second pass it
+removes none. The first pass logged:
+
+.. code-block:: text
+
+   [INFO FLW-0812] padding buffer clkpad_93044 removed, nets net3029 net3041 routed again
+   FIGURES eco_slow_repaired setup_wns    -0.9  setup_tns      -0.9  hold_wns   10.7  hold_tns     0.0
+   FIGURES eco_fast_repaired setup_wns   100.2  setup_tns       0.0  hold_wns   -3.3  hold_tns   -35.1
+   [INFO FLW-0804] 888 nets routed again
+
+In the second pass, on the first pass's extraction, repair_timing crashed
+(signal 11) while rebuffering an endpoint that met setup within its
+margin, so setup is now repaired only where it is missed. The second pass
+then logged:
+
+.. code-block:: text
+
+   FIGURES eco_slow_repaired setup_wns     6.8  setup_tns       0.0  hold_wns   11.6  hold_tns     0.0
+   FIGURES eco_fast_repaired setup_wns   129.6  setup_tns       0.0  hold_wns    4.9  hold_tns     0.0
+   [INFO FLW-0804] 102 nets routed again
+
+Both passes routed with no violation.
+
+Its sign-off, ``signoff run signoff/fcu_top.toml --record`` at commit
+f37a28c (12 threads, 22 minutes), ended SIGNOFF PASS with 29 checks and
+wrote the top's rows of runs/signoff.csv. A first run without --record
+was stopped once slack, clocks, bench, gatesim and IR had passed, since
+its record check would have failed on the moved figures.
+
+.. code-block:: text
+
+   setup/func/SS: 0.006649 ns (at least 0), core_rst_n to u_divider.hold_count[2]$_SDFFE_PP0N_/D
+   hold/func/FF: 0.009695 ns (at least 0), u_intake.command[85]$_DFF_P_/QN to u_regs.g_clear_value[6].value[16]$_SDFFE_PN0P_/SI
+   output_hold/func/FF: 0.004873 ns (at least 0), u_slice_3/lkp_state_valid to lkp_state_valid[3]
+   slew/func/TT: 47.288 ps (at most 60), u_regs.busy_seen$_SDFFE_PP0P_/CLK; 0 of 1487 pins over
+   drop/VDD: 0.72524 % (at most 1.6), 4.57 mV at u_slice_4 (76.825, 39.843)
+   drop/VSS: 0.69349 % (at most 1.6), 4.37 mV at clkbuf_1_0_0_core_clk_regs (151.146, 104.22)
+   total: 165.7 mW on the run test=workload, mode func, corner SS
+   all: 100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 1 set aside)
+   fcu_slice: build/signoff/fcu_slice/report.json says PASS
+   PASS  gatesim      24 of 24 items passed, 209 s
+   PASS  drc          3 of 3 items passed, 1141 s
+   SIGNOFF PASS fcu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The worst setup path runs from core_rst_n into the divider's hold
+count, through the toggle reset that now also needs both reset pins, and
+the worst hold at FF is an L2 output pin, within the window above.
+
+The project's scripts ran on the final databases of runs S10 and T12 with
+the arguments that ``make signoff`` gives them (commit f37a28c). Flat IR
+passed (VDD 1.63%, VSS 1.75% at 1.25 times the virus load,
+fcu_flat_ir.rst, section 11), as did both scan shift runs, the Vt share
+(slice 15.6%, top 8.8% SLVT), the SRAM power share, and the floorplan and
+bump checks of both levels. Flat timing failed in five of twelve
+sessions (fcu_flat_timing.rst, section 11). The four-state run of the
+top's netlist with the slice's failed, as listed in signoff/pending:
+
+.. code-block:: text
+
+   build/orfs/results/asap7/fcu_top/eco2/6_final.odb: XCHECK axi_bvalid unknown in 10 cycles, from cycle 8 to 17
+   build/orfs/results/asap7/fcu_top/eco2/6_final.odb: XCHECK axi_arready unknown in 14 cycles, from cycle 8 to 21

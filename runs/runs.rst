@@ -30,7 +30,7 @@ T4     fcu_top    sign-off, no   -43.8 ps    -93 ps     -103.4 ps  0         0  
                   DRC deck                              (at SS)
 S7     fcu_slice  sign-off       +8.7 ps     0          +4.0 ps    0         0      3,403 um2    fcu_slice_s7
 T5     fcu_top    ECO, cut off   +17.5 ps    not read   +10.3 ps   n/a       n/a    not read     fcu_top_route
-                  in routing     (estimate)             (estimate)
+                  in routing     (estimate)             (estim.)
 S8     fcu_slice  ECO, cut off   not read    not read   not read   n/a       n/a    not read     fcu_slice_s7
 S9     fcu_slice  sign-off       +19.7 ps    0          +12.1 ps   0         0      3,411 um2    fcu_slice_s7
 T6     fcu_top    sign-off       +28.6 ps    0          +7.2 ps    0         0      1,394 um2    fcu_top_route
@@ -40,7 +40,7 @@ T9     fcu_top    ECO, stopped   -92.9 ps    -188 ps    -35.3 ps   0         0  
 T10    fcu_top    tree, stopped  not read    not read   not read   n/a       n/a    not read     fcu_top_route
 T11    fcu_top    routing,       -160.7 ps   -486 ps    -38.9 ps   0         n/a    1,385 um2    fcu_top_route
                   stopped        (flow)                 (flow)
-@@T12ROW@@
+T12    fcu_top    sign-off       +6.6 ps     0          +4.9 ps    0         0      1,418 um2    fcu_top_route
 =====  =========  =============  ==========  =========  =========  ========  =====  ===========  ===============
 
 Run S1 had SB_DEPTH 16, and run S2 and later have 12. Run T1 placed the top
@@ -225,5 +225,10 @@ passes and missed hold at the L2 input pins by 35.3 ps at FF, whose nets
 take no cell. Run T10, balanced to the view's longest clock tree path of
 333 ps, stopped in its tree stage at repair's buffer cap. Run T11 tried a
 flow-only hold margin on the L2 inputs, which their kept nets ignore, and
-was stopped. @@T12TEXT@@
+was stopped. Run T12 balanced to 333 ps again with the tree stage's
+buffer cap raised, routed clean in 5 passes, and its routed ECO removed
+one of the ten padding buffers, which brought the L2 input and output
+pins' hold at FF inside their narrow window. Its sign-off (commit f37a28c, with --record)
+ended SIGNOFF PASS with 29 checks, setup +6.6 ps at SS and hold +4.9 ps at
+FF, the latter on an L2 output pin.
 

@@ -20,21 +20,24 @@ fcu_slice,setup_slack_ns,0.015186
 fcu_slice,synth_cells,26611
 fcu_slice,timed_endpoints,12396
 fcu_slice,wire_length_um,204565
-fcu_top,bench_cycles,1818
+fcu_top,bench_cycles,7227
+fcu_top,bench_l2w_accept_rate_bank_rotation,1
+fcu_top,bench_l2w_accept_rate_one_bank,0.338
+fcu_top,bench_l2w_accept_rate_random_banks,0.598
 fcu_top,bench_lookup_latency,5
 fcu_top,bench_sweep_tiles_per_cycle,64
-fcu_top,bench_virus_end_ns,1636.42
-fcu_top,bench_virus_start_ns,1211.62
-fcu_top,bench_virus_write_accept_rate,0.5314
-fcu_top,cell_area_um2,1393.92
+fcu_top,bench_virus_end_ns,1688.34
+fcu_top,bench_virus_start_ns,1212.57
+fcu_top,bench_virus_write_accept_rate,0.6741
+fcu_top,cell_area_um2,1418.36
 fcu_top,core_area_um2,107579
 fcu_top,die_area_um2,109856
 fcu_top,excepted_endpoints,18
 fcu_top,exceptions,3
-fcu_top,hold_slack_ns,0.007177
+fcu_top,hold_slack_ns,0.004873
 fcu_top,period_ns,0.943
-fcu_top,power_mw,159.566
-fcu_top,setup_slack_ns,0.028618
-fcu_top,synth_cells,6646
+fcu_top,power_mw,165.651
+fcu_top,setup_slack_ns,0.006649
+fcu_top,synth_cells,6738
 fcu_top,timed_endpoints,8358
-fcu_top,wire_length_um,119400
+fcu_top,wire_length_um,120912

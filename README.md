@@ -17,60 +17,62 @@ the north-west corner.
 
 ![Routed top](runs/fcu_top_route.png)
 
-@@TOPPICTURE@@
+The routed top (run T12, after its second timing ECO pass): the eight
+slices as their abstracts, with their M5 and M6 grid and keep-outs,
+around the spine of top logic in the middle.
 
 ## Status
 
-The RTL is frozen at commit 401f25c. Against the RTL of commit aafea59 it
-mends three faults at the ports and one weakness of the checks, each with
-a check in the bench that failed before and passes now:
-
-- both resets overlapping for 6 to 8 core cycles reset the unit a second
-  time after the ports had reopened, and accepted writes were lost (the
-  divider's toggle reset now needs both reset pins asserted);
-- BVALID and RVALID stayed high for three cfg_clk edges into a cfg reset
-  (both now fall at the edge that samples it);
-- writes alone were placed at a third of a write per cycle. A write that
-  is read and written back now waits for its write-back in a flight
-  register of its bank while the next write is planned, and the write
-  buffer holds 6 (WBUF_DEPTH), so writes in a rotation of the banks are
-  accepted at one per cycle;
-- the assertions armed on a random start value of a reset copy, which
-  failed run T8's gatesim; they now arm after eight reset cycles in a row.
+The RTL is frozen at commit 401f25c. Its changes since the previous
+freeze mend writes lost after a short overlap of both resets, AXI4-Lite
+response valids shown in a cfg reset, write placement at a third of a
+write per cycle and the assertions' arming at random start values, each
+with a bench check that failed before (runs/fcu_slice_s10.rst, section 1).
 
 The slice was laid out again from synthesis as run S10, whose sign-off
 ends SIGNOFF PASS with 27 checks (runs/fcu_slice_s10.rst). Its netlist
-has 26,615 cells, and it starts at 55.9% of the outline fixed at the
+has 26,615 cells, and it starts at 55.8% of the outline fixed at the
 first RTL freeze, within the floorplan's band of 54 +- 2%.
 
-@@TOPSTATUS@@
+The top was laid out again against run S10's views as run T12
+(runs/fcu_top_route.rst, section 11), whose sign-off ends SIGNOFF PASS with 29 checks, its check of the level below reading run S10's sign-off. Its tree puts the
+slice pins ahead of the top's registers by the slice view's longest clock
+tree path (333 ps at SS), and its routed ECO removes one of the ten
+padding buffers, because the slices' L2 input and output pins run
+straight to die ports with no cell on their nets, so their hold at FF
+rests on the clock balance alone. Runs T9 to T11 on the way are recorded
+there and in the run log. The flow of the top's floorplan now keeps the
+spine's first M5 pair 3 um in from the west edge and the west M4 pins
+three tracks apart, which routed clean in 5 passes. Flat timing of the
+whole die misses setup by 16.6 ps and hold by 10.5 ps (open items), and
+flat IR meets the main acceptance item at 1.63% and 1.75%.
 
 The figures below name their run and commit. The runs are listed in the
 run log (runs/runs.rst).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| static IR, whole die, 1.25 x virus load | at most 3% per rail | @@FLATIR@@ | @@FLATIRRUN@@ |
-| static IR, top level (slices as macros), virus load | at most 1.6% per rail | @@TOPIR@@ | @@TOPRUN@@ |
+| static IR, whole die, 1.25 x virus load | at most 3% per rail | VDD 1.63%, VSS 1.75% | flat IR on S10 and routed T12, f37a28c |
+| static IR, top level (slices as macros), virus load | at most 1.6% per rail | VDD 0.73%, VSS 0.69% | sign-off T12, f37a28c |
 | static IR, slice, virus load | at most 0.8% per rail | VDD 0.50%, VSS 0.51% | sign-off S10, 598f0e9 |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | sign-off S10, 598f0e9 |
-| top sign-off | SIGNOFF PASS | @@TOPSIGNOFF@@ | @@TOPRUN@@ |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | sign-off T12, f37a28c |
 | slice setup and hold, SS and FF, both modes | slack not negative | setup +15.2 ps, hold +7.6 ps | sign-off S10, 598f0e9 |
-| top setup and hold, SS and FF, both modes | slack not negative | @@TOPSLACK@@ | @@TOPRUN@@ |
+| top setup and hold, SS and FF, both modes | slack not negative | setup +6.6 ps, hold +4.9 ps | sign-off T12, f37a28c |
 | slice clock-pin slew at TT | at most 60 ps | 54.5 ps, 0 of 2,888 pins over | sign-off S10, 598f0e9 |
-| top clock-pin slew at TT | at most 60 ps | @@TOPSLEW@@ | @@TOPRUN@@ |
-| DRC, LVS, GDS, both levels | clean, no class beyond a stock block's | @@DRC@@ | sign-off S10, 598f0e9, and @@TOPRUN@@ |
-| flat timing across the hierarchy, every corner and mode | slack not negative | @@FLATTIMING@@ | @@FLATTIMINGRUN@@ |
+| top clock-pin slew at TT | at most 60 ps | 47.3 ps, 0 of 1,487 pins over | sign-off T12, f37a28c |
+| DRC, LVS, GDS, both levels | clean, no class beyond a stock block's | passed (slice deck on 36 of 130 windows, top deck on 223 of 1,113) | sign-off S10, 598f0e9, and sign-off T12, f37a28c |
+| flat timing across the hierarchy, every corner and mode | slack not negative | missed (open): setup -16.6 ps at SS (core_rst_n into the divider's hold count), hold -10.5 ps at FF (lkp_state_valid of slices 3 and 7 to its port) | make flat-timing on S10 and T12, f37a28c |
 | sweep rate, aligned clear | 64 tiles/cycle/slice | 64.0 | sign-off S10, 598f0e9 |
 | lookup latency | at most 7 cycles | 5 | sign-off S10, 598f0e9 |
-| bench on RTL and netlists | every run passes | slice: 15 of 15 runs, gatesim 24 of 24; @@TOPBENCH@@ | sign-off S10, 598f0e9, and @@TOPRUN@@ |
-| mutants caught, fcu_top | 85% / 70% | @@TOPMUT@@ | @@TOPRUN@@ |
+| bench on RTL and netlists | every run passes | 15 of 15 runs, gatesim 24 of 24 at each level | sign-off S10, 598f0e9, and sign-off T12, f37a28c |
+| mutants caught, fcu_top | 85% / 70% | 30 of 30 / 20 of 20 | sign-off T12, f37a28c |
 | mutants caught, fcu_slice | 85% / 70% | 29 of 30 / 20 of 20 (93.3% by the top's bench alone, which binds at a release) | sign-off S10, 598f0e9 |
-| coverage, lines and branches | 90% | slice 99.5% / 97.4%, @@TOPCOV@@ | sign-off S10, 598f0e9, and @@TOPRUN@@ |
+| coverage, lines and branches | 90% | slice 99.5% / 97.4%, top 99.7% / 97.9% | sign-off S10, 598f0e9, and sign-off T12, f37a28c |
 | slice cells | about 24,000 | 26,611 synthesized (23,824 without buffers and ties), 28,741 routed | S10, 598f0e9 |
-| slice starting utilization | 54% | 55.9% (outline 127.44 x 91.26 um, 1.40:1, fixed at the first RTL freeze) | S10, 598f0e9 |
-| SLVT share of cells | at most 25% | @@VT@@ | @@VTRUN@@ |
-| power, whole die, virus load | (no limit) | @@POWER@@ | @@TOPRUN@@ |
+| slice starting utilization | 54% | 55.8% (outline 127.44 x 91.26 um, 1.40:1, fixed at the first RTL freeze) | S10, 598f0e9 |
+| SLVT share of cells | at most 25% | slice 15.6%, top 8.8% | scripts/vt_share.py on S10 and T12, f37a28c |
+| power, whole die, virus load | (no limit) | 165.7 mW | sign-off T12, f37a28c |
 | power-virus write acceptance | full rate | 0.67 per cycle (open) | bench test=workload, sign-off S10, 598f0e9 |
 | writes alone, banks in rotation | one per cycle | 1.0 per cycle | bench test=workload, sign-off S10, 598f0e9 |
 
@@ -82,7 +84,8 @@ model), the RTL of both levels (frozen), the bench with its reference
 model and the slice-level bench, constraints in both modes, both
 floorplans with their power grids and the top's bump list, scan swap and
 stitching, both levels' back ends to GDS with their threshold-swap and
-routed timing ECOs, the slice's sign-off, and the project's own checks
+routed timing ECOs, the sign-off of both levels, flat IR of the whole
+die, and the project's own checks
 (floorplan, bumps, four-state run, scan shift, Vt share, SRAM power
 share, flat IR, flat timing), each seen to fail on a bad input. The one
 slice mutant that survives every bench (mutant 17 of run S10's draw, 16
@@ -93,7 +96,23 @@ assumes the subrange port rule at the slice's ports, which a second
 proof shows that the top keeps at all eight slices
 (runs/fcu_slice_formal.rst). Open:
 
-@@TOPOPEN@@
+- flat timing of run T12 with run S10 in every copy misses in five of its
+  twelve sessions (runs/fcu_flat_timing.rst, section 11): setup by
+  16.6 ps at SS from core_rst_n into the divider's hold count, which
+  sign-off reads at +6.6 ps with the port's delay counted from another
+  reference, and by 6.9 ps across the boundary from cfg_window[11] into
+  slices 3 and 7, and hold by 10.5 ps at FF and 5.3 ps at TT from the
+  lkp_state_valid register of slices 3 and 7 to its die port, which
+  sign-off reads at +4.9 ps through the slice's view;
+- the hold of the slices' L2 pins at FF rests on a narrow window of the
+  top's clock balance: the input pins' hold arcs reach 120.7 ps after
+  the slice pin, because the slice's L2 input registers lie at the late
+  end of its tree, and the output pins' clock-to-output is 203.3 ps,
+  while the eight slice pins arrive over 10 ps. Run T12 meets it only
+  after its ECO removed one padding buffer, and SLICE_CLOCK_LATENCY is
+  copied by hand from the slice view's longest clock tree path. Clocking
+  the slice's L2 input registers nearer its mean latency would widen the
+  window, which was not done;
 - the power-virus write rate, 0.67 per cycle against the full rate: the
   write unit places writes in order from one plan, and a lookup, which
   always wins its bank, takes the plan's bank in about a quarter of the
@@ -103,15 +122,18 @@ proof shows that the top keeps at all eight slices
   only unknown edges until the toggle is reset about nine core cycles
   into the power-up reset, and the register block's outputs, axi_bvalid
   and axi_rvalid among them, stay unknown until its reset acts after the
-  release. @@XCHECKRUN@@ A real enable register toggles from either start
-  value, which the run cannot show, and no divider change was made. CI
-  runs the four-state check on the RTL and the placed slice only;
+  release. Run as make signoff runs it, on the final netlists of runs S10
+  and T12, axi_bvalid and axi_rvalid are unknown from cycle 8 to 17 and the
+  AXI4-Lite readies to 21, with both resets released at cycle 16. A real
+  enable register toggles from either start value, which the run cannot
+  show, and no divider change was made. CI runs the four-state check on
+  the RTL and the placed slice only;
 - the formal proofs run at SB_DEPTH 8, 12 and 24 only, not at the other
   allowed depths, and those at 8 and 24 (`make formal-depths`, about ten
   minutes) are not part of CI (runs/fcu_slice_formal.rst, sections 3.1
   and 4.1);
 - the DRC decks ran on a draw of windows in sign-off (slice: 36 of 130,
-  top: @@TOPDRCWIN@@); the other windows were not run.
+  top: 223 of 1,113); the other windows were not run.
 
 `signoff/pending` lists the open items and two locked limits that differ
 from the statement of work (the planned cell counts).

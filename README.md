@@ -160,7 +160,7 @@ python3-matplotlib; both targets install what is missing with apt.
 | `make formal` | the formal proofs that the slice's surviving mutant never changes the walker's choice and that the top keeps the subrange port rule, each with a refuted bad case |
 | `make formal-depths` | the same proofs, refuted cases and reach cover at SB_DEPTH 8 and 24, outside CI |
 | `make write-waits` | the bench's power virus with counters of why each slice's write plan waits, outside CI |
-| `make slice-latency` | the final slice's port-register clock latency at SS, for the top's SLICE_CLOCK_LATENCY |
+| `make slice-latency` | the final slice's port-register clock latency at SS, against which the top's clock balance is read |
 
 Results go to `build/`, which is not part of the repository.
 

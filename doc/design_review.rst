@@ -78,10 +78,10 @@ M2    A write checked in the cycle in which its bank    serious   Such a write i
       finishes a range lands after the next range has             done bit (specification 4.5)                      (done bit handover)
       become active, and its done bit makes that range
       skip the word
-D3    The divider's toggle waited for a cfg_clk reset   serious   The toggle resets from both raw resets, six core  test=reset_both; four-state
-      copy, which has no clock while the toggle is                cycles after they are seen, so the register       run (xcheck) of the top's
-      held, so a gate-level power-up never left X                 block has its reset before cfg_clk stops          final netlist with the
-                                                                  (specification 2.2)                               slice's in make signoff,
+D3    The divider's toggle waited for a cfg_clk reset   serious   The toggle resets from a register of both reset   test=reset_both; four-state
+      copy, which has no clock while the toggle is                pins once both were sampled at nine edges, so     run (xcheck) of the top's
+      held, so a gate-level power-up never left X                 the register block has its reset before cfg_clk   final netlist with the
+                                                                  stops (specification 2.2)                         slice's in make signoff,
                                                                                                                     which fails (open): the
                                                                                                                     divider's enable starts
                                                                                                                     unknown, and the register

@@ -300,9 +300,9 @@ clear offered while BIST runs waits and is accepted after it.
 
 Each reset is synchronous to its own clock and must be held for at least two
 cycles of that clock. The logic takes the reset at the third edge after the
-one that samples it. Results shown before that edge are still given, and work
-in flight at that edge is dropped, transfers taken at the two edges before it
-included. The domain's ports accept nothing from the third cycle after the
+one that samples it. Results shown before that edge are still given, except
+the AXI4-Lite responses (below), and work in flight at that edge is dropped,
+transfers taken at the two edges before it included. The domain's ports accept nothing from the third cycle after the
 first clock edge that samples the reset asserted, and accept again from the
 third cycle after the first edge that samples it released. The outcome of a
 reset of each domain alone is listed below.
@@ -334,10 +334,12 @@ both              As core_rst_n alone.                         As cfg_rst_n alon
 ================  ===========================================  ===========================================
 
 cfg_clk keeps running during a reset of either domain alone. Once both
-resets have been sampled asserted together at nine core_clk edges, cfg_clk
-stops. It restarts when either ends, and the unit then holds both domains in
-reset for 12 more core_clk cycles, so that the configuration domain sees six
-cfg_clk edges in reset. A shorter overlap leaves cfg_clk running, and each
+resets have been sampled asserted together at nine core_clk edges in a row,
+cfg_clk stops from the next edge. It restarts one edge after either is
+sampled released, and the unit then holds both domains in reset for 12 more
+core_clk cycles, so that the configuration domain sees six cfg_clk edges in
+reset; a release sampled at the edge right after the ninth is held in the
+same way. A shorter overlap leaves cfg_clk running, and each
 domain then leaves reset with its own pin. The AXI4-Lite master must keep its valid signals low until then,
 because after power-up the register block has had no clock edge. After both resets are released together, the ports accept again within
 24 core_clk cycles.

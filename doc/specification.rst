@@ -76,17 +76,23 @@ edge that samples cfg_rst_n asserted and stay low until the register block's
 own reset has ended.
 
 The divider's enable toggle is reset only while both resets are asserted, so
-a reset of one domain alone neither stops nor speeds cfg_clk. It is reset
-six core_clk cycles after both resets are seen, which gives the register
-block three cfg_clk edges to take its reset and lower its handshakes before
-cfg_clk stops, and only in a cycle in which both reset pins are still
-asserted. An overlap of both resets of eight core_clk cycles or fewer
-leaves the toggle running, and the internal resets then end with the pins. Nothing from the cfg_clk domain joins the toggle's reset,
-because that domain has no clock while the toggle is held. When the toggle
-leaves reset, the divider holds both
-internal resets asserted for 12 more core_clk cycles, which gives the
-configuration domain six cfg_clk edges in reset. A release of both resets
-together therefore resets the register block. The outcome of each reset is
+a reset of one domain alone neither stops nor speeds cfg_clk. One register
+takes both reset pins, and the toggle's reset is decoded from registers
+alone, so no pin reaches the divider's registers through logic in the
+cycle that samples it. The toggle is reset at each edge that follows nine
+samples of both pins asserted in a row, which gives the register block
+three cfg_clk edges to take its reset and lower its handshakes before
+cfg_clk stops. An overlap of both resets of eight core_clk cycles or fewer
+leaves the toggle running, and the internal resets then end with the
+pins. At the edge that samples a release the toggle can still be reset
+once; the internal resets are then held from that edge on, so the release
+reaches the reset pipelines only after the extension below, and nothing is
+reset after the ports have reopened. Nothing from the cfg_clk domain joins
+the toggle's reset, because that domain has no clock while the toggle is
+held. When the toggle leaves reset, the divider holds both internal resets
+asserted for 12 more core_clk cycles, which gives the configuration domain
+six cfg_clk edges in reset. A release of both resets together therefore
+resets the register block. The outcome of each reset is
 given in the interface description (section 5).
 
 3 Top

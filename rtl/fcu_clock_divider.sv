@@ -13,9 +13,9 @@ module fcu_clock_divider (
   output logic cfg_hold_rst_n
 );
 
-  logic       toggle_reset_in_n;
-  logic       both_reset_n;
-  logic [5:0] stop_delay;
+  logic       both_now;
+  logic       both_seen;
+  logic [6:0] stop_delay;
   logic       toggle_reset_n;
   logic       enable;
   logic [3:0] hold_count;
@@ -26,28 +26,30 @@ module fcu_clock_divider (
   // --------------------------------------------------------------------------
 
   // The toggle is reset only while both resets are asserted, so that a reset
-  // of one domain alone never stops or speeds cfg_clk. It stops six core
-  // cycles after both are seen, which gives the register block three cfg_clk
-  // edges to take its reset and lower its handshakes first. The delay is a
-  // shift register and not a count, so that it starts known from power-up.
-  // The toggle reset also needs both reset pins asserted in its own cycle,
-  // because a delayed copy alone would restart the extension after a release
-  // that the ports have already seen.
-  assign toggle_reset_in_n = core_rst_n | cfg_rst_n;
-
-  fcu_reset_sync #(
-    .COPIES (1)
-  ) u_toggle_reset (
-    .clk        (core_clk),
-    .reset_in_n (toggle_reset_in_n),
-    .reset_n    (both_reset_n)
-  );
-
+  // of one domain alone never stops or speeds cfg_clk. It stops once both
+  // pins have been sampled asserted together at nine core_clk edges, which
+  // gives the register block three cfg_clk edges to take its reset and lower
+  // its handshakes first. The delay is a shift register and not a count, so
+  // that it starts known from power-up.
+  //
+  // No pin reaches the divider's registers through logic in the cycle that
+  // samples it: both_now is the only register that takes the pins, and the
+  // toggle reset is decoded from registers alone. It therefore acts one edge
+  // after the pins' last sample, and at the edge that samples a release it
+  // can still act once. The internal resets are then held from that edge
+  // (core_hold_rst_n and cfg_hold_rst_n below), so the release is not seen
+  // by the reset pipelines until the extension has ended, and nothing is
+  // reset after the ports have reopened.
   always_ff @(posedge core_clk) begin
-    stop_delay <= {stop_delay[4:0], !both_reset_n};
+    both_now  <= !core_rst_n && !cfg_rst_n;
+    both_seen <= both_now;
   end
 
-  assign toggle_reset_n = !((&stop_delay) && !toggle_reset_in_n);
+  always_ff @(posedge core_clk) begin
+    stop_delay <= {stop_delay[5:0], both_seen};
+  end
+
+  assign toggle_reset_n = !((&stop_delay) && both_seen && both_now);
 
   // --------------------------------------------------------------------------
   // Divide by two
@@ -88,7 +90,9 @@ module fcu_clock_divider (
 
   assign hold_done = hold_count[3] & hold_count[2];
 
-  assign core_hold_rst_n = core_rst_n & hold_done;
-  assign cfg_hold_rst_n  = cfg_rst_n & hold_done;
+  // A toggle reset at the edge that samples a release also holds the
+  // internal resets, so that the extension follows without a gap.
+  assign core_hold_rst_n = core_rst_n & hold_done & toggle_reset_n;
+  assign cfg_hold_rst_n  = cfg_rst_n & hold_done & toggle_reset_n;
 
 endmodule

@@ -669,7 +669,10 @@ module fcu_ref_model
       if (cfg_phase_before == cfg_phase && !both_near) begin
         report_error($sformatf("cfg_phase stayed %b for two cycles", cfg_phase));
       end
-      if (both_low_history[9:0] == 10'h3FF && cfg_phase) begin
+      // The divider's toggle is reset at the edge after both resets have
+      // been sampled asserted at nine edges, and cfg_phase is seen low
+      // from the sample after that.
+      if (both_low_history[10:0] == 11'h7FF && cfg_phase) begin
         report_error("cfg_phase high while both resets are asserted");
       end
     end

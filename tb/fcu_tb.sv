@@ -2213,12 +2213,17 @@ module fcu_tb;
     end
   endtask
 
+  // An overlap of nine cycles releases both resets at the edge at which the
+  // divider's toggle reset acts once more, from its registered copy of the
+  // pins; the internal resets must then run on into the extension without
+  // opening the ports in between.
   task automatic test_reset_overlap();
     for (int variant = 0; variant < 2; variant++) begin
-      reset_overlap_round(4 * variant, 6, 6, variant == 0);
-      reset_overlap_round(4 * variant + 1, 7, 7, variant == 0);
-      reset_overlap_round(4 * variant + 2, 8, 8, variant == 0);
-      reset_overlap_round(4 * variant + 3, 7, 8, variant == 0);
+      reset_overlap_round(5 * variant, 6, 6, variant == 0);
+      reset_overlap_round(5 * variant + 1, 7, 7, variant == 0);
+      reset_overlap_round(5 * variant + 2, 8, 8, variant == 0);
+      reset_overlap_round(5 * variant + 3, 7, 8, variant == 0);
+      reset_overlap_round(5 * variant + 4, 9, 9, variant == 0);
     end
   endtask
 

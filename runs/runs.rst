@@ -232,3 +232,13 @@ pins' hold at FF inside their narrow window. Its sign-off (commit f37a28c, with 
 ended SIGNOFF PASS with 29 checks, setup +6.6 ps at SS and hold +4.9 ps at
 FF, the latter on an L2 output pin.
 
+The RTL is now frozen at commit b594ff6, for a sign-off reason: flat
+timing of runs S10 and T12 (fcu_flat_timing.rst, section 11) missed setup
+by 16.6 ps at SS from core_rst_n through the divider's toggle decode into
+its hold count. Both reset pins now pass one register before any of the
+divider's logic, the toggle still stops only after nine samples of both
+asserted, and a toggle reset at the edge that samples a release holds the
+internal resets on into the extension. The bench's reset_overlap run
+gained a nine-cycle overlap, which passes and fails on a copy without that
+hold (ready open for one cycle at R+3, writes accepted there lost).
+

@@ -56,3 +56,9 @@ export POST_FINAL_REPORT_TCL = $(SLICE_DIR)/final_figures.tcl
 # views.tcl runs once for each corner, with CORNERS set to that one.
 export TYP_LIB_FILES   = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SLICE_VIEWS_SDC = $(SLICE_DIR)/fcu_slice_views.sdc
+
+# Every input pin of the views carries this slew limit, in ps, which the
+# top's repair and sign-off hold the pins to. The slow view's arcs are
+# written at this input slew, the typical and fast views' at none
+# (views.tcl).
+export SLICE_PIN_SLEW = 60

@@ -61,4 +61,11 @@ set edge_outputs [get_ports {l2w_ready lkp_state[*] lkp_state_valid}]
 set_input_delay  {*}$outside -max 410 $edge_inputs
 set_input_delay  {*}$outside -min 0   $edge_inputs
 set_output_delay {*}$outside -max 410 $edge_outputs
-set_output_delay {*}$outside -min 0   $edge_outputs
+
+# The top wires every L2 output pin straight to its die port, with no cell
+# on the net, and counts the port's hold from a top register. At FF the
+# top's tree reaches that register up to 56 ps after this slice's mean
+# register latency (flat timing of slice run S10 in top run T12), because
+# the top is balanced at SS. The slice therefore gives its L2 outputs 60 ps
+# of hold beyond its own mean clock, which its own hold repair adds.
+set_output_delay {*}$outside -min -60 $edge_outputs

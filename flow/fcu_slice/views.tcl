@@ -21,12 +21,59 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 # --------------------------------------------------------------------------
+# Input slew
+# --------------------------------------------------------------------------
+# A view's setup and hold values at an input pin are single values, taken
+# at one input slew, while the slice's first cell on the pin slows with
+# the slew that the top gives it (at SS about 20 ps at 60 ps of slew, and
+# tens of ps at the 190 to 250 ps that run T12 gave some pins). Every
+# input pin but the clock therefore carries a slew limit of SLICE_PIN_SLEW,
+# and the slow view, which the top's setup at SS reads, is written at that
+# slew, so that no slew up to the limit makes its setup values optimistic.
+# The typical and fast views, which hold at TT and FF read, are written at
+# no input slew, which gives the largest hold values.
+set pin_slew $::env(SLICE_PIN_SLEW)
+set slew_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ne "core_clk"} {
+    lappend slew_inputs $port
+  }
+}
+if {$corner eq "slow"} {
+  set_input_transition $pin_slew $slew_inputs
+}
+
+# --------------------------------------------------------------------------
 # Liberty
 # --------------------------------------------------------------------------
 set lib_file $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner \
   -cell_name $::env(DESIGN_NAME) $lib_file
-utl::info FLW 602 "wrote $lib_file"
+
+# The slew limit goes into each input pin's group, after its direction.
+set input [open $lib_file]
+set text [read $input]
+close $input
+set limited 0
+set names [lmap port $slew_inputs {get_full_name $port}]
+set edited {}
+foreach line [split $text "\n"] {
+  lappend edited $line
+  if {[regexp {^(\s*)pin\("([^"]+)"\) \{} $line -> indent name]} {
+    set pending [expr {$name in $names}]
+  } elseif {[info exists pending] && $pending && [regexp {^(\s*)direction : input;} $line -> indent]} {
+    lappend edited "${indent}max_transition : $pin_slew;"
+    incr limited
+    set pending 0
+  }
+}
+if {$limited != [llength $names]} {
+  utl::error FLW 605 "slew limit written on $limited of [llength $names] input pins of $lib_file"
+}
+set output [open $lib_file w]
+puts -nonewline $output [join $edited "\n"]
+close $output
+utl::info FLW 602 "wrote $lib_file, $limited input pins limited to $pin_slew ps"
 
 # --------------------------------------------------------------------------
 # Abstract, once, from the slow session

@@ -97,48 +97,6 @@ foreach net [$block getNets] {
 }
 
 if {$step eq "typ"} {
-  # The tree stage puts the top's trees behind the slice branch by the
-  # slice view's longest clock tree path (cts_post.tcl). In run T12 that
-  # left the slices' L2 output pins 3.05 ps short of hold at FF
-  # (lkp_state_valid[3]) with the L2 input pins 70 ps clear, and neither
-  # port net takes a cell. With one padding buffer less the two lie near
-  # the middle of that window. The buffer at the head of the chain goes,
-  # until nine remain, so a second pass removes none.
-  set padding_kept 9
-  proc padding_buffers {block} {
-    lmap inst [$block getInsts] {expr {[string match clkpad_* [$inst getName]] ? $inst : [continue]}}
-  }
-  set pads [padding_buffers $block]
-  while {[llength $pads] > $padding_kept} {
-    set head ""
-    foreach inst $pads {
-      set driver [[[$inst findITerm A] getNet] getFirstOutput]
-      if {$driver eq "NULL" || ![string match clkpad_* [[$driver getInst] getName]]} {
-        set head $inst
-      }
-    }
-    if {$head eq ""} {
-      utl::error FLW 811 "no head of the padding chain among [llength $pads] buffers"
-    }
-    set cell [get_cells -quiet [$head getName]]
-    if {[llength $cell] != 1} {
-      utl::error FLW 811 "padding buffer [$head getName] not found by name"
-    }
-    set name [$head getName]
-    set pad_nets [list [[$head findITerm A] getNet] [[$head findITerm Y] getNet]]
-    set pad_nets [lmap net $pad_nets {$net getName}]
-    # remove_buffers strips every buffer when it is given none
-    remove_buffers $cell
-    foreach net_name $pad_nets {
-      if {[$block findNet $net_name] ne "NULL"} {
-        lappend ::eco_changed_nets $net_name
-        est::estimate_parasitic_net [get_nets $net_name]
-      }
-    }
-    utl::info FLW 812 "padding buffer $name removed, nets $pad_nets routed again"
-    set pads [padding_buffers $block]
-  }
-
   # Sign-off holds every register clock pin to 60 ps at the typical
   # corner. Run T4 left one pin at 62.4 ps: g_queue[7].u_queue.sub_last[11]
   # sits 94 um west of its leaf buffer and the ten other sinks. The slow

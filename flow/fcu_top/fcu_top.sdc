@@ -61,9 +61,10 @@ set_timing_derate -late  -net_delay  1.05
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# The slices' views carry no slew limit on their input pins, and their
-# setup and hold values do not depend on the input slew. The cells' own
-# 320 ps is set for every pin, so that the slices' inputs are held to it.
+# The cells' own 320 ps is set for the whole design. The slices' views
+# carry a tighter limit on each input pin but the clock (60 ps), because
+# their setup and hold values are single values taken at one input slew;
+# the slow view is written at that slew.
 set_max_transition 320 [current_design]
 
 # --------------------------------------------------------------------------

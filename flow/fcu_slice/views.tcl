@@ -24,14 +24,13 @@ set_clock_latency -source 0 [all_clocks]
 # Input slew
 # --------------------------------------------------------------------------
 # A view's setup and hold values at an input pin are single values, taken
-# at one input slew, while the slice's first cell on the pin slows with
-# the slew that the top gives it (at SS about 20 ps at 60 ps of slew, and
-# tens of ps at the 190 to 250 ps that run T12 gave some pins). Every
-# input pin but the clock therefore carries a slew limit of SLICE_PIN_SLEW,
-# and the slow view, which the top's setup at SS reads, is written at that
-# slew, so that no slew up to the limit makes its setup values optimistic.
-# The typical and fast views, which hold at TT and FF read, are written at
-# no input slew, which gives the largest hold values.
+# at one input slew, while the slice's first cell on the pin slows with the
+# slew that the top gives it (at SS about 20 ps at 60 ps of slew, and 34 ps
+# at 120 ps). Every input pin but the clock therefore carries a slew limit
+# of SLICE_PIN_SLEW, and the slow view, which the top's setup at SS reads,
+# is written at that slew, so that no slew up to the limit makes its setup
+# values optimistic. The typical and fast views, which hold at TT and FF
+# read, are written at no input slew, which gives the largest hold values.
 set pin_slew $::env(SLICE_PIN_SLEW)
 set slew_inputs {}
 foreach port [all_inputs] {

@@ -29,8 +29,11 @@ set_clock_latency -source 0 [all_clocks]
 # at 120 ps). Every input pin but the clock therefore carries a slew limit
 # of SLICE_PIN_SLEW, and the slow view, which the top's setup at SS reads,
 # is written at that slew, so that no slew up to the limit makes its setup
-# values optimistic. The typical and fast views, which hold at TT and FF
-# read, are written at no input slew, which gives the largest hold values.
+# values optimistic. Its hold values are then up to 20 ps low for a pin
+# driven with less slew, so the top's hold at SS through the views is not
+# a bound; flat timing reads it with the real slews. The typical and fast
+# views, which hold at TT and FF read, are written at no input slew, which
+# gives the largest hold values.
 set pin_slew $::env(SLICE_PIN_SLEW)
 set slew_inputs {}
 foreach port [all_inputs] {

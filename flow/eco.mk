@@ -21,9 +21,10 @@ ECO_REPORTS  = $(SLICE_WORK)/reports/asap7/fcu_slice/$(ECO_VARIANT)
 # hold 11.4 ps worse inside each slice than the slice alone, so hold keeps 12.
 # A pin swap changes which net a pin takes without changing the cell, so
 # the routing ECO would not see it: pin swaps are off (run S6 made none).
+ECO_EXTRA   ?=
 ECO_SETTINGS = FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) \
   SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=12 SLEW_MARGIN=10 CAP_MARGIN=10 \
-  SKIP_PIN_SWAP=1
+  SKIP_PIN_SWAP=1 $(ECO_EXTRA)
 SLICE_ECO_ORFS = $(SLICE_BACK_ORFS) $(ECO_SETTINGS)
 
 ECO_INPUTS = $(SLICE_DIR)/eco.tcl $(SLICE_DIR)/figures.tcl $(SLICE_DIR)/fcu_slice.sdc \
@@ -83,10 +84,14 @@ $(ECO_REPORTS)/eco_figures.txt: $(ECO_RUN)/6_0_source.odb $(ECO_RUN)/6_final.gds
 # --------------------------------------------------------------------------
 # The first pass's new clock buffers can leave a few clock pins on a
 # branch whose buffers stand far from them. The same script and rules run
-# once more on its routed result, on 4 threads (run S8).
+# once more on its routed result, on 4 threads (run S8). In this pass
+# repair_timing crashed in its buffer-removal move (UnbufferMove, signal 11
+# in getPinGridPositions) while repairing one endpoint inside its setup
+# margin, so the pass removes no buffers.
 ECO2_RUN     = $(SLICE_WORK)/results/asap7/fcu_slice/eco2
 ECO2_REPORTS = $(SLICE_WORK)/reports/asap7/fcu_slice/eco2
-ECO2_SETTINGS = ECO_VARIANT=eco2 ECO_SOURCE=$(ECO_RUN)/6_final.odb ECO_CORES=4
+ECO2_SETTINGS = ECO_VARIANT=eco2 ECO_SOURCE=$(ECO_RUN)/6_final.odb ECO_CORES=4 \
+  ECO_EXTRA=SKIP_BUFFER_REMOVAL=1
 
 .PHONY: slice-eco2
 slice-eco2: slice-eco

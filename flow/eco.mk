@@ -85,13 +85,13 @@ $(ECO_REPORTS)/eco_figures.txt: $(ECO_RUN)/6_0_source.odb $(ECO_RUN)/6_final.gds
 # The first pass's new clock buffers can leave a few clock pins on a
 # branch whose buffers stand far from them. The same script and rules run
 # once more on its routed result, on 4 threads (run S8). In this pass
-# repair_timing crashed in its buffer-removal move (UnbufferMove, signal 11
-# in getPinGridPositions) while repairing one endpoint inside its setup
-# margin, so the pass removes no buffers.
+# repair_timing crashed (signal 11) while repairing one endpoint inside its
+# setup margin, so the pass repairs setup only where it is missed and
+# removes no buffers (eco.tcl).
 ECO2_RUN     = $(SLICE_WORK)/results/asap7/fcu_slice/eco2
 ECO2_REPORTS = $(SLICE_WORK)/reports/asap7/fcu_slice/eco2
 ECO2_SETTINGS = ECO_VARIANT=eco2 ECO_SOURCE=$(ECO_RUN)/6_final.odb ECO_CORES=4 \
-  ECO_EXTRA=SKIP_BUFFER_REMOVAL=1
+  ECO_EXTRA='SKIP_BUFFER_REMOVAL=1 ECO_SETUP_MISSED_ONLY=1'
 
 .PHONY: slice-eco2
 slice-eco2: slice-eco

@@ -136,7 +136,21 @@ set_propagated_clock [all_clocks]
 # Slew, capacitance, setup and hold repair
 # --------------------------------------------------------------------------
 repair_design_helper
-repair_timing_helper
+# With ECO_SETUP_MISSED_ONLY set (the second pass), setup is repaired only
+# where it is missed: in run S11's second pass repair_timing crashed twice
+# (signal 11, in UnbufferMove and then in swapMaster's global-route
+# callback) on its one endpoint inside the setup margin, at +2.9 ps.
+if {[info exists ::env(ECO_SETUP_MISSED_ONLY)] && $::env(ECO_SETUP_MISSED_ONLY)} {
+  if {[sta::worst_slack_cmd max] < 0} {
+    repair_timing_helper -setup
+  } else {
+    utl::info FLW 708 [format "setup met (%.1f ps at SS), setup repair skipped" \
+      [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  }
+  repair_timing_helper -hold
+} else {
+  repair_timing_helper
+}
 report_slice_figures eco_repair
 
 # --------------------------------------------------------------------------

@@ -82,8 +82,10 @@ $(ECO_REPORTS)/eco_figures.txt: $(ECO_RUN)/6_0_source.odb $(ECO_RUN)/6_final.gds
 # --------------------------------------------------------------------------
 # Second pass: variant 'eco2' from the routed variant 'eco'
 # --------------------------------------------------------------------------
-# The first pass's new clock buffers can leave a few clock pins on a
-# branch whose buffers stand far from them. The same script and rules run
+# Outside the build since run S11, whose first pass needs no second; the
+# final slice of run S10 (commit f37a28c) took it. The first pass's new
+# clock buffers can leave a few clock pins on a branch whose buffers stand
+# far from them. The same script and rules run
 # once more on its routed result, on 4 threads (run S8). In this pass
 # repair_timing crashed (signal 11) while repairing one endpoint inside its
 # setup margin, so the pass repairs setup only where it is missed and

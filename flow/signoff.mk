@@ -3,13 +3,15 @@
 # ==========================================================================
 
 # The final slice is the routed base run after its threshold-swap ECO
-# (make slice-eco-vt) and its two routed ECOs of new cells and changed
-# nets (make slice-eco, make slice-eco2). Its views are copied to one
+# (make slice-eco-vt) and its routed ECO of new cells and changed nets
+# (make slice-eco). A second pass (make slice-eco2) is outside the build:
+# the final slice of run S10 (commit f37a28c) took it, and run S11 needs
+# none, since its first pass leaves no clock pin over the slew limit. Its views are copied to one
 # folder, which the top's flow, the top's sign-off and the project's
 # scripts read. The final top is the routed variant 'route' after its
 # threshold-swap ECO (make top-eco-vt) and two passes of its routed timing
 # ECO (make top-eco, make top-eco2), in the variant 'eco2'.
-SLICE_FINAL_RUN   = $(ECO2_RUN)
+SLICE_FINAL_RUN   = $(ECO_RUN)
 SLICE_VIEWS_FINAL = $(abspath build/slice_views)
 TOP_FINAL_VARIANT = route
 TOP_FINAL_RUN     = $(TOP_ECO2_RUN)
@@ -27,7 +29,7 @@ TOP_FINAL = TOP_VARIANT=$(TOP_FINAL_VARIANT) SLICE_VIEWS=$(SLICE_VIEWS_FINAL)
 # top again from synthesis on a newer Liberty file, and make signoff run a
 # second time must find the top's stages done.
 .PHONY: slice-publish
-slice-publish: slice-eco2
+slice-publish: slice-eco
 	@mkdir -p $(SLICE_VIEWS_FINAL)
 	@for view in $(addprefix $(SLICE_FINAL_RUN)/,$(SLICE_PUBLISHED)) $(SLICE_RUN)/1_2_yosys.v $(SLICE_RUN)/2_floorplan.odb; do \
 	  cmp -s $$view $(SLICE_VIEWS_FINAL)/$$(basename $$view) || cp -v $$view $(SLICE_VIEWS_FINAL)/; \
@@ -37,13 +39,13 @@ slice-publish: slice-eco2
 # config_backend.mk takes as SLICE_CLOCK_LATENCY.
 .PHONY: slice-latency
 slice-latency:
-	$(MAKE) --no-print-directory -f $(SLICE_MAKEFILE) $(ECO2_SETTINGS) slice-latency-run
+	$(MAKE) --no-print-directory -f $(SLICE_MAKEFILE) slice-latency-run
 
 .PHONY: slice-latency-run
 slice-latency-run:
 	$(SLICE_ECO_ORFS) run CORNERS=slow RUN_SCRIPT=$(abspath $(SLICE_DIR)/latency.tcl) \
 	  RUN_LOG_NAME_STEM=latency_slow
-	grep -h 'FLW-0622' $(SLICE_WORK)/logs/asap7/fcu_slice/eco2/latency_slow.log
+	grep -h 'FLW-0622' $(SLICE_WORK)/logs/asap7/fcu_slice/$(ECO_VARIANT)/latency_slow.log
 
 # --------------------------------------------------------------------------
 # Sign-off of both levels and the project's scripts

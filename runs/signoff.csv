@@ -1,25 +1,25 @@
 name,figure,value
-fcu_slice,bench_cycles,7227
+fcu_slice,bench_cycles,7226
 fcu_slice,bench_l2w_accept_rate_bank_rotation,1
 fcu_slice,bench_l2w_accept_rate_one_bank,0.338
 fcu_slice,bench_l2w_accept_rate_random_banks,0.598
 fcu_slice,bench_lookup_latency,5
 fcu_slice,bench_sweep_tiles_per_cycle,64
-fcu_slice,bench_virus_end_ns,1688.34
-fcu_slice,bench_virus_start_ns,1212.57
+fcu_slice,bench_virus_end_ns,1687.4
+fcu_slice,bench_virus_start_ns,1211.62
 fcu_slice,bench_virus_write_accept_rate,0.6741
-fcu_slice,cell_area_um2,3622.39
+fcu_slice,cell_area_um2,3626.82
 fcu_slice,core_area_um2,11162.4
 fcu_slice,die_area_um2,11630.2
 fcu_slice,excepted_endpoints,0
 fcu_slice,exceptions,2
-fcu_slice,hold_slack_ns,0.007576
+fcu_slice,hold_slack_ns,0.011095
 fcu_slice,period_ns,0.943
-fcu_slice,power_mw,20.4621
-fcu_slice,setup_slack_ns,0.015186
+fcu_slice,power_mw,20.4664
+fcu_slice,setup_slack_ns,0.01176
 fcu_slice,synth_cells,26611
 fcu_slice,timed_endpoints,12396
-fcu_slice,wire_length_um,204565
+fcu_slice,wire_length_um,204812
 fcu_top,bench_cycles,7227
 fcu_top,bench_l2w_accept_rate_bank_rotation,1
 fcu_top,bench_l2w_accept_rate_one_bank,0.338

@@ -147,11 +147,15 @@ if {$step eq "typ"} {
 } elseif {$step eq "slow"} {
   # An input buffer that global placement pulled towards its logic leaves
   # the long wire from the port on the port's weak driving cell. In run T4,
-  # cmd_valid's buffer sat 136 um from its port, and the port net took
-  # 105 ps at SS on the path to the command clock gate (setup -43.8 ps).
-  # The buffer of a failing path's input port goes next to the port.
+  # An input port's buffer far from its port leaves a long port net to the
+  # port's own driver: cmd_valid's took 78 to 105 ps at SS on the path to
+  # the command clock gate. Flat timing counts the port delays from a top
+  # register that its tree clocks up to 31 ps later than sign-off's
+  # reference does (cmd_valid at -33.0 ps flat, -1.5 ps in sign-off), so
+  # the buffer of every path from an input port within 40 ps of a miss
+  # goes next to its port.
   set core_area [$block getCoreArea]
-  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+  foreach path_end [find_timing_paths -path_delay max -slack_max 40 -group_path_count 100 -endpoint_path_count 1] {
     set pins [[$path_end path] pins]
     set port [get_ports -quiet [get_full_name [lindex $pins end]]]
     if {$port eq "" || [llength $pins] < 2} {
@@ -195,6 +199,78 @@ if {$step eq "typ"} {
   # and unit configuration nets, each one buffer driving six slices.
   repair_design -slew_margin 10 -cap_margin 10
   eco_figures slow_slew
+
+  # repair_design judges slew on wires estimated from placement, while the
+  # unchanged nets carry their extraction here, on which sign-off found
+  # scan_out[1] at 406 ps (230 um from its BUFx16f) and slice 2's
+  # scan_in[0] at 61.8 ps against its 60 ps. A net with one load whose pin
+  # is still over its limit gets a repeater midway between driver and load.
+  set slew_fixed 0
+  set slew_file $::env(RESULTS_DIR)/eco_slew_violators.rpt
+  report_check_types -max_slew -violators > $slew_file
+  set handle [open $slew_file]
+  set slew_report [read $handle]
+  close $handle
+  foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set bterm [$block findBTerm $pin_name]
+    set pin [get_pins -quiet $pin_name]
+    if {$bterm ne "NULL"} {
+      set db_net [$bterm getNet]
+    } elseif {$pin ne ""} {
+      set db_net [[sta::sta_to_db_pin $pin] getNet]
+    } else {
+      utl::error FLW 813 "slew violator $pin_name not found"
+    }
+    if {$db_net eq "NULL" || [$db_net isSpecial] || [$db_net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    set bterms [$db_net getBTerms]
+    if {$driver eq "" || [llength $loads] + [llength $bterms] != 1} {
+      utl::warn FLW 814 "slew violator $pin_name: net [$db_net getName] has no driver or more than one load, left"
+      continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    if {[llength $loads]} {
+      lassign [[[lindex $loads 0] getInst] getLocation] lx ly
+    } else {
+      set box [[lindex $bterms 0] getBBox]
+      set lx [$box xMin]
+      set ly [$box yMin]
+    }
+    set x [expr {double($dx + $lx) / 2 / $dbu}]
+    set y [expr {double($dy + $ly) / 2 / $dbu}]
+    insert_buffer -net [$db_net getName] -buffer_cell BUFx12f_ASAP7_75t_L -location [list $x $y] \
+      -buffer_name eco_slewbuf_$slew_fixed -net_name eco_slewnet_$slew_fixed
+    # insert_buffer appends a number to the new net's name, so the nets are
+    # taken from the new buffer's pins.
+    set repeater [$block findInst eco_slewbuf_$slew_fixed]
+    if {$repeater eq "NULL"} {
+      utl::error FLW 816 "repeater eco_slewbuf_$slew_fixed not found after insert_buffer"
+    }
+    foreach iterm [$repeater getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend ::eco_changed_nets [$net getName]
+        est::estimate_parasitic_net [get_nets [$net getName]]
+      }
+    }
+    utl::info FLW 815 [format "%s over its slew limit: repeater eco_slewbuf_%d on %s at (%.1f, %.1f)" \
+      $pin_name $slew_fixed [$db_net getName] $x $y]
+    incr slew_fixed
+  }
+  eco_figures slow_repeaters
 
   # Setup is repaired only where it is missed: on run T12's second pass,
   # with setup met by 6.8 ps, repair_timing crashed while rebuffering

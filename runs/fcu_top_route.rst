@@ -9,8 +9,8 @@ fcu_top clock tree and routing
 1 Result
 ========
 
-The signed-off top is that of run T6 (section 9). Sections 1 to 8 record
-the earlier runs T3 to T5 as they were written at the time.
+The top of the design is that of run T13 (section 12). Sections 1 to 8
+record the earlier runs T3 to T5 as they were written at the time.
 
 The top was synthesized, placed, clocked and globally routed against the
 views of the routed slice of run S3 (build/slice_views_s3), in the flow
@@ -770,3 +770,57 @@ top's netlist with the slice's failed, as listed in signoff/pending:
 
    build/orfs/results/asap7/fcu_top/eco2/6_final.odb: XCHECK axi_bvalid unknown in 10 cycles, from cycle 8 to 17
    build/orfs/results/asap7/fcu_top/eco2/6_final.odb: XCHECK axi_arready unknown in 14 cycles, from cycle 8 to 21
+
+12 Run T13 against run S11, the divider's registered reset pins
+===============================================================
+
+Run T13 is ``make TOP_VARIANT=route SLICE_VIEWS=build/slice_views
+top-eco2`` with the RTL frozen at commit b594ff6 and the views of slice
+run S11, whose input pins carry a 60 ps slew limit and whose L2 outputs
+their own hold margin (fcu_slice_s11.rst). The top's ECO no longer
+removes padding buffers (eco_padding.tcl, outside the build). The tree
+stage balanced to SLICE_CLOCK_LATENCY = 333 ps with nine buffers:
+
+.. code-block:: text
+
+   [INFO FLW-0712] 9 buffers ahead of the top trees, slice pins 263.7 ps, core_clk 587.8 ps, cfg_clk 638.3 ps at SS
+
+===========================  =========  =========  ========  ======  ======
+stage                        setup WNS  setup TNS  hold WNS  DRC     cells
+===========================  =========  =========  ========  ======  ======
+clock tree, before repair    -181.0 ps  -4,187 ps  -58.6 ps          7,950
+clock tree, repaired         -181.0 ps  -833 ps    +7.7 ps           9,535
+global route, repaired       -212.0 ps  -804 ps    +15.1 ps          9,649
+detailed route, 5 passes                                     0
+final report                 -154.0 ps  -409 ps    +1.1 ps           9,649
+===========================  =========  =========  ========  ======  ======
+
+As in sections 9 and 11, the flow's setup includes scan paths that
+sign-off times in the shift mode only. Detailed routing took 19 minutes on
+4 threads, with 3,321, 473, 349, 21 and 0 violations after its passes. The
+threshold-swap sessions read setup +6.8 ps at SS and changed nothing that
+moved it.
+
+The first ECO passes (eco.tcl as of commit 131a022) ended at setup
++4.5 ps at SS and hold +10.0 ps at FF in the flow, and both routed with
+no violation. Sign-off of that database (commit 131a022) failed two of
+its checks:
+
+.. code-block:: text
+
+   setup/func/SS : -0.001547 ns (at least 0), cmd_valid to u_intake.u_command_gate.u_icg/ENA; 2 of 4055 endpoints miss, by 0.002135 ns in all
+   slew/func/SS : 2 pins over; worst scan_out[1] 0.4061 ns (at most 0.32), u_slice_2/scan_in[0] 0.06176 ns (at most 0.06)
+   SIGNOFF FAIL fcu_top (not signed off): 27 passed; failed: slack, electrical
+
+Flat timing of that database missed setup by 33.0 ps at SS on 35 paths,
+all from the input ports cmd_valid and cpl_ready into the command clock
+gate and the tracker (fcu_flat_timing.rst, section 12), while every path
+across the slice boundary met (setup +27.2 ps, hold +4.9 ps). cmd_valid's
+input buffer stood far from its port, so the port's own driver took a
+long net (78.5 ps at SS), and scan_out[1]'s BUFx16f stood 230 um from its
+port. repair_design judges slew on wires estimated from placement and
+missed both slews. The ECO now moves the input buffer of every path from
+an input port within 40 ps of a miss next to its port, and gives a
+one-load net that is still over its slew limit on its extraction a
+repeater midway (commit ca58508). Both ECO passes were run again from the
+threshold-swap database.

@@ -154,11 +154,18 @@ if {$step eq "typ"} {
   # reference does (cmd_valid at -33.0 ps flat, -1.5 ps in sign-off), so
   # the buffer of every path from an input port within 40 ps of a miss
   # goes next to its port.
+  # Clock ports are left: their buffer is the root of the tree.
   set core_area [$block getCoreArea]
+  set clock_sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_sources [get_full_name $source]
+    }
+  }
   foreach path_end [find_timing_paths -path_delay max -slack_max 40 -group_path_count 100 -endpoint_path_count 1] {
     set pins [[$path_end path] pins]
     set port [get_ports -quiet [get_full_name [lindex $pins end]]]
-    if {$port eq "" || [llength $pins] < 2} {
+    if {$port eq "" || [llength $pins] < 2 || [get_full_name $port] in $clock_sources} {
       continue
     }
     set iterm [sta::sta_to_db_pin [lindex $pins end-1]]
@@ -253,12 +260,18 @@ if {$step eq "typ"} {
     set y [expr {double($dy + $ly) / 2 / $dbu}]
     insert_buffer -net [$db_net getName] -buffer_cell BUFx12f_ASAP7_75t_L -location [list $x $y] \
       -buffer_name eco_slewbuf_$slew_fixed -net_name eco_slewnet_$slew_fixed
-    # insert_buffer appends a number to the new net's name, so the nets are
-    # taken from the new buffer's pins.
-    set repeater [$block findInst eco_slewbuf_$slew_fixed]
-    if {$repeater eq "NULL"} {
-      utl::error FLW 816 "repeater eco_slewbuf_$slew_fixed not found after insert_buffer"
+    # insert_buffer may append a number to the names it is given, so the
+    # repeater is found as the new driver of the load.
+    if {[llength $loads]} {
+      set load_net [[lindex $loads 0] getNet]
+    } else {
+      set load_net [[lindex $bterms 0] getNet]
     }
+    set repeater_pin [$load_net getFirstOutput]
+    if {$repeater_pin eq "NULL" || [$repeater_pin getInst] eq [$driver getInst]} {
+      utl::error FLW 816 "no repeater ahead of $pin_name after insert_buffer"
+    }
+    set repeater [$repeater_pin getInst]
     foreach iterm [$repeater getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -266,8 +279,8 @@ if {$step eq "typ"} {
         est::estimate_parasitic_net [get_nets [$net getName]]
       }
     }
-    utl::info FLW 815 [format "%s over its slew limit: repeater eco_slewbuf_%d on %s at (%.1f, %.1f)" \
-      $pin_name $slew_fixed [$db_net getName] $x $y]
+    utl::info FLW 815 [format "%s over its slew limit: repeater %s on %s at (%.1f, %.1f)" \
+      $pin_name [$repeater getName] [$db_net getName] $x $y]
     incr slew_fixed
   }
   eco_figures slow_repeaters

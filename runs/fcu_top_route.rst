@@ -822,5 +822,10 @@ port. repair_design judges slew on wires estimated from placement and
 missed both slews. The ECO now moves the input buffer of every path from
 an input port within 40 ps of a miss next to its port, and gives a
 one-load net that is still over its slew limit on its extraction a
-repeater midway (commit ca58508). Both ECO passes were run again from the
-threshold-swap database.
+repeater midway (commit ca58508). Its first run moved core_clk's root
+buffer as well, since a path started at the clock port (setup -27.0 ps
+after the move), and then stopped, because insert_buffer appends a number
+to the buffer name it is given. Clock ports now keep their buffer, and the
+repeater is found as the load's new driver (commit bafecf2, probed on
+the first final database). Both ECO passes were then run again
+from the threshold-swap database.

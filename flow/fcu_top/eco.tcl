@@ -147,13 +147,12 @@ if {$step eq "typ"} {
 } elseif {$step eq "slow"} {
   # An input buffer that global placement pulled towards its logic leaves
   # the long wire from the port on the port's weak driving cell. In run T4,
-  # An input port's buffer far from its port leaves a long port net to the
-  # port's own driver: cmd_valid's took 78 to 105 ps at SS on the path to
-  # the command clock gate. Flat timing counts the port delays from a top
-  # register that its tree clocks up to 31 ps later than sign-off's
-  # reference does (cmd_valid at -33.0 ps flat, -1.5 ps in sign-off), so
-  # the buffer of every path from an input port within 40 ps of a miss
-  # goes next to its port.
+  # cmd_valid's buffer sat 136 um from its port, and the port net took
+  # 105 ps at SS on the path to the command clock gate (setup -43.8 ps).
+  # The buffer of a failing path's input port goes next to the port. Run
+  # T13 moved the buffers of paths within 40 ps of a miss as well, after
+  # which the repairs that followed left setup 10.3 ps short in the flow,
+  # against +4.5 ps without, so only failing paths move them.
   # Clock ports are left: their buffer is the root of the tree.
   set core_area [$block getCoreArea]
   set clock_sources {}
@@ -162,7 +161,7 @@ if {$step eq "typ"} {
       lappend clock_sources [get_full_name $source]
     }
   }
-  foreach path_end [find_timing_paths -path_delay max -slack_max 40 -group_path_count 100 -endpoint_path_count 1] {
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
     set pins [[$path_end path] pins]
     set port [get_ports -quiet [get_full_name [lindex $pins end]]]
     if {$port eq "" || [llength $pins] < 2 || [get_full_name $port] in $clock_sources} {
@@ -334,10 +333,16 @@ foreach inst $changed {
     }
   }
 }
+# A net that lost its wire in repair without changing its fanout, such as
+# the net of a moved input buffer in run T13's second pass, is routed too.
 foreach net [$block getNets] {
   set name [$net getName]
-  if {![$net isSpecial] && (![dict exists $old_fanouts $name] ||
-      [dict get $old_fanouts $name] != [llength [$net getITerms]])} {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $old_fanouts $name] ||
+      [dict get $old_fanouts $name] != [llength [$net getITerms]] ||
+      ([$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1)} {
     lappend ::eco_changed_nets $name
   }
 }

@@ -407,3 +407,42 @@ top or across the boundary:
   (fcu_top_route.rst, section 11).
 
 No ECO was run for these; they are open items.
+
+12 Run on the first routed top of run T13 and slice run S11
+===========================================================
+
+``make flat-timing FLAT_JOBS=4 FLAT_OUT=build/flat_timing_pre`` (commit
+131a022) timed the routed top of run T13 after the first version of its
+ECO passes (variant eco2, before the ECO was run again) with the netlist
+and SPEF of slice run S11 in all eight copies. The top's own column was
+left empty, since its sign-off ran beside it.
+
+.. code-block:: text
+
+   mode   corner check   slice own  slice flat  top own  top flat
+   func   SS     setup        11.8        11.8      n/a     -33.0
+   func   SS     hold         17.4        30.2      n/a      25.8
+   func   TT     setup       229.6       229.6      n/a      66.9
+   func   TT     hold         16.7        18.0      n/a      12.0
+   func   FF     setup       316.2       332.3      n/a     111.8
+   func   FF     hold         11.1        11.1      n/a       4.9
+   shift  SS     setup      9068.8      9068.8      n/a    4278.5
+   shift  SS     hold         17.4        30.2      n/a      25.8
+   shift  TT     setup      9286.6      9286.6      n/a    4422.1
+   shift  TT     hold         16.7        18.0      n/a      12.0
+   shift  FF     setup      9362.6      9389.3      n/a    4505.5
+   shift  FF     hold         11.1        11.1      n/a       4.9
+   FAIL: setup WNS -33.0 ps, TNS -392.5 ps [func SS]
+   FLAT_TIMING FAIL
+
+The three misses of section 11 are gone: the divider's registers take no
+port in the sampling cycle, the boundary's worst setup is +27.2 ps at SS
+(cfg_window[5] into slices 3 and 7) and the L2 outputs' worst hold +54.9
+ps at SS. The one failing session misses setup on 35 paths, all from the
+input ports cmd_valid (into the command clock gate, -33.0 ps, and the
+tracker's outstanding count) and cpl_ready (into the tracker's entry
+valids). Flat timing counts their port delay from
+u_tracker.g_entry[6].tag[2], clocked behind a clock gate at 673.2 ps late
+at SS, against the mean of 631.7 ps of the top's 1,488 registers, and
+the command clock gate's clock pin sits at the root side of the tree; the
+top's sign-off reads the same path at -1.5 ps.

@@ -2,9 +2,9 @@
 .. fcu_slice_s11.rst : slice run S11, L2 output hold and pin slew in the views
 .. ==========================================================================
 
-=====================================================================
+=======================================================================
 fcu_slice run S11: L2 output hold and the input pins' slew in the views
-=====================================================================
+=======================================================================
 
 1 Changes
 =========

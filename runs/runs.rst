@@ -41,6 +41,9 @@ T10    fcu_top    tree, stopped  not read    not read   not read   n/a       n/a
 T11    fcu_top    routing,       -160.7 ps   -486 ps    -38.9 ps   0         n/a    1,385 um2    fcu_top_route
                   stopped        (flow)                 (flow)
 T12    fcu_top    sign-off       +6.6 ps     0          +4.9 ps    0         0      1,418 um2    fcu_top_route
+S11    fcu_slice  sign-off       +11.8 ps    0          +11.1 ps   0         0      3,627 um2    fcu_slice_s11
+T13    fcu_top    sign-off,      -1.5 ps     -2 ps      +4.9 ps    0         0      1,444 um2    fcu_top_route
+                  failed
 =====  =========  =============  ==========  =========  =========  ========  =====  ===========  ===============
 
 Run S1 had SB_DEPTH 16, and run S2 and later have 12. Run T1 placed the top
@@ -242,3 +245,19 @@ internal resets on into the extension. The bench's reset_overlap run
 gained a nine-cycle overlap, which passes and fails on a copy without that
 hold (ready open for one cycle at R+3, writes accepted there lost).
 
+Run S11 is the slice of run S10's netlist with two flow changes: its L2
+outputs carry 60 ps of hold beyond its mean clock, and its views' input
+pins a 60 ps slew limit, at which the slow view is written
+(fcu_slice_s11.rst). Its second ECO pass crashed in repair_timing and
+then did not converge in routing; the first pass meets every limit, so
+the final slice is the first pass. Its sign-off (commit 131a022, with
+--record) ended SIGNOFF PASS with 27 checks.
+
+Run T13 is the top on the RTL of commit b594ff6 against run S11's views.
+Its sign-off (commit 131a022) failed setup by 1.5 ps at SS (cmd_valid
+into the command clock gate) and slew at two pins, which repair_design
+had judged on placement estimates. Flat timing of that database met
+every path across the slice boundary and missed setup by 33.0 ps from
+cmd_valid and cpl_ready (fcu_flat_timing.rst, section 12). Its routed ECO
+gained a repeater step for nets still over their slew limit on their
+extraction, and was run again (fcu_top_route.rst, section 12).

@@ -11,7 +11,7 @@ cycle. It is built in ASAP7 for 1.06 GHz as eight hardened copies of
 
 ![Routed slice](runs/fcu_slice_route.png)
 
-The routed slice (run S10): routing by layer, the four SRAM banks in dark
+The routed slice (run S11): routing by layer, the four SRAM banks in dark
 grey with their M5 and M6 grid, and the sensor keep-out hatched in red at
 the north-west corner.
 
@@ -23,29 +23,31 @@ around the spine of top logic in the middle.
 
 ## Status
 
-The RTL is frozen at commit 401f25c. Its changes since the previous
-freeze mend writes lost after a short overlap of both resets, AXI4-Lite
-response valids shown in a cfg reset, write placement at a third of a
-write per cycle and the assertions' arming at random start values, each
-with a bench check that failed before (runs/fcu_slice_s10.rst, section 1).
+The RTL is frozen at commit b594ff6 (specification, section 1).
 
-The slice was laid out again from synthesis as run S10, whose sign-off
-ends SIGNOFF PASS with 27 checks (runs/fcu_slice_s10.rst). Its netlist
-has 26,615 cells, and it starts at 55.8% of the outline fixed at the
-first RTL freeze, within the floorplan's band of 54 +- 2%.
+The slice is run S11 (runs/fcu_slice_s11.rst), whose sign-off ends
+SIGNOFF PASS with 27 checks. Its netlist has 26,615 cells, and it starts
+at 55.8% of the outline fixed at the first RTL freeze, within the
+floorplan's band of 54 +- 2%. Its L2 outputs, whose nets run to die
+ports with no cell at the top, carry 60 ps of hold beyond the slice's
+mean clock. Every input pin of its views but the clock carries a 60 ps
+slew limit, and the slow view is written at that slew.
 
-The top was laid out again against run S10's views as run T12
-(runs/fcu_top_route.rst, section 11), whose sign-off ends SIGNOFF PASS with 29 checks, its check of the level below reading run S10's sign-off. Its tree puts the
-slice pins ahead of the top's registers by the slice view's longest clock
-tree path (333 ps at SS), and its routed ECO removes one of the ten
-padding buffers, because the slices' L2 input and output pins run
-straight to die ports with no cell on their nets, so their hold at FF
-rests on the clock balance alone. Runs T9 to T11 on the way are recorded
-there and in the run log. The flow of the top's floorplan now keeps the
-spine's first M5 pair 3 um in from the west edge and the west M4 pins
-three tracks apart, which routed clean in 5 passes. Flat timing of the
-whole die misses setup by 16.6 ps and hold by 10.5 ps (open items), and
-flat IR meets the main acceptance item at 1.63% and 1.75%.
+The top is run T13 (runs/fcu_top_route.rst, section 12), against run
+S11's views. Its tree puts the slice pins ahead of the top's registers by
+the slice view's longest clock tree path (333 ps at SS). Its first
+sign-off failed setup by 1.5 ps at SS (cmd_valid into the command clock
+gate) and slew at two pins (scan_out[1] at 406 ps, slice 2's scan_in[0]
+at 61.8 ps against 60 ps). Its routed ECO now gives a one-load net that
+is still over its slew limit a repeater, and was being run again when
+this was written. The last top signed off is run T12 (commit f37a28c),
+on the RTL frozen before b594ff6 and the views of slice run S10.
+
+Flat timing of run T13's first database with run S11 in every copy
+meets every path inside the copies and across the slice boundary
+(setup +27.2 ps, hold +4.9 ps), and misses setup by 33.0 ps at SS on 35
+paths from the input ports cmd_valid and cpl_ready into the command
+clock gate and the tracker (runs/fcu_flat_timing.rst, section 12).
 
 The figures below name their run and commit. The runs are listed in the
 run log (runs/runs.rst).
@@ -53,28 +55,28 @@ run log (runs/runs.rst).
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | static IR, whole die, 1.25 x virus load | at most 3% per rail | VDD 1.63%, VSS 1.75% | flat IR on S10 and routed T12, f37a28c |
-| static IR, top level (slices as macros), virus load | at most 1.6% per rail | VDD 0.73%, VSS 0.69% | sign-off T12, f37a28c |
-| static IR, slice, virus load | at most 0.8% per rail | VDD 0.50%, VSS 0.51% | sign-off S10, 598f0e9 |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | sign-off S10, 598f0e9 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | sign-off T12, f37a28c |
-| slice setup and hold, SS and FF, both modes | slack not negative | setup +15.2 ps, hold +7.6 ps | sign-off S10, 598f0e9 |
-| top setup and hold, SS and FF, both modes | slack not negative | setup +6.6 ps, hold +4.9 ps | sign-off T12, f37a28c |
-| slice clock-pin slew at TT | at most 60 ps | 54.5 ps, 0 of 2,888 pins over | sign-off S10, 598f0e9 |
-| top clock-pin slew at TT | at most 60 ps | 47.3 ps, 0 of 1,487 pins over | sign-off T12, f37a28c |
-| DRC, LVS, GDS, both levels | clean, no class beyond a stock block's | passed (slice deck on 36 of 130 windows, top deck on 223 of 1,113) | sign-off S10, 598f0e9, and sign-off T12, f37a28c |
-| flat timing across the hierarchy, every corner and mode | slack not negative | missed (open): setup -16.6 ps at SS (core_rst_n into the divider's hold count), hold -10.5 ps at FF (lkp_state_valid of slices 3 and 7 to its port) | make flat-timing on S10 and T12, f37a28c |
-| sweep rate, aligned clear | 64 tiles/cycle/slice | 64.0 | sign-off S10, 598f0e9 |
-| lookup latency | at most 7 cycles | 5 | sign-off S10, 598f0e9 |
-| bench on RTL and netlists | every run passes | 15 of 15 runs, gatesim 24 of 24 at each level | sign-off S10, 598f0e9, and sign-off T12, f37a28c |
-| mutants caught, fcu_top | 85% / 70% | 30 of 30 / 20 of 20 | sign-off T12, f37a28c |
-| mutants caught, fcu_slice | 85% / 70% | 29 of 30 / 20 of 20 (93.3% by the top's bench alone, which binds at a release) | sign-off S10, 598f0e9 |
-| coverage, lines and branches | 90% | slice 99.5% / 97.4%, top 99.7% / 97.9% | sign-off S10, 598f0e9, and sign-off T12, f37a28c |
-| slice cells | about 24,000 | 26,611 synthesized (23,824 without buffers and ties), 28,741 routed | S10, 598f0e9 |
-| slice starting utilization | 54% | 55.8% (outline 127.44 x 91.26 um, 1.40:1, fixed at the first RTL freeze) | S10, 598f0e9 |
-| SLVT share of cells | at most 25% | slice 15.6%, top 8.8% | scripts/vt_share.py on S10 and T12, f37a28c |
-| power, whole die, virus load | (no limit) | 165.7 mW | sign-off T12, f37a28c |
-| power-virus write acceptance | full rate | 0.67 per cycle (open) | bench test=workload, sign-off S10, 598f0e9 |
-| writes alone, banks in rotation | one per cycle | 1.0 per cycle | bench test=workload, sign-off S10, 598f0e9 |
+| static IR, top level (slices as macros), virus load | at most 1.6% per rail | VDD 0.76%, VSS 0.69% | sign-off T13, 131a022 |
+| static IR, slice, virus load | at most 0.8% per rail | VDD 0.45%, VSS 0.48% | sign-off S11, 131a022 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | sign-off S11, 131a022 |
+| top sign-off | SIGNOFF PASS | open: run T13 failed slack and electrical (setup -1.5 ps, two slews); last pass T12 on the earlier RTL, 29 checks | sign-off T13, 131a022; T12, f37a28c |
+| slice setup and hold, SS and FF, both modes | slack not negative | setup +11.8 ps, hold +11.1 ps (L2 outputs +17.9 ps) | sign-off S11, 131a022 |
+| top setup and hold, SS and FF, both modes | slack not negative | missed (open): setup -1.5 ps, hold +4.9 ps | sign-off T13, 131a022 |
+| slice clock-pin slew at TT | at most 60 ps | 49.1 ps, 0 of 2,888 pins over | sign-off S11, 131a022 |
+| top clock-pin slew at TT | at most 60 ps | 54.6 ps, 0 of 1,488 pins over | sign-off T13, 131a022 |
+| DRC, LVS, GDS, both levels | clean, no class beyond a stock block's | passed (slice deck on 36 of 130 windows, top deck on 223 of 1,113) | sign-off S11 and sign-off T13, 131a022 |
+| flat timing across the hierarchy, every corner and mode | slack not negative | missed (open): setup -33.0 ps at SS from cmd_valid and cpl_ready; across the boundary setup +27.2 ps, hold +4.9 ps | make flat-timing on S11 and T13's first database, 131a022 |
+| sweep rate, aligned clear | 64 tiles/cycle/slice | 64.0 | sign-off S11, 131a022 |
+| lookup latency | at most 7 cycles | 5 | sign-off S11, 131a022 |
+| bench on RTL and netlists | every run passes | 15 of 15 runs, gatesim 24 of 24 at each level | sign-off S11 and sign-off T13, 131a022 |
+| mutants caught, fcu_top | 85% / 70% | 30 of 30 / 20 of 20 | sign-off T13, 131a022 |
+| mutants caught, fcu_slice | 85% / 70% | 29 of 30 / 20 of 20 | sign-off S11, 131a022 |
+| coverage, lines and branches | 90% | slice 99.5% / 97.4%, top 99.7% / 97.9% | sign-off S11 and sign-off T13, 131a022 |
+| slice cells | about 24,000 | 26,611 synthesized (23,824 without buffers and ties), 28,810 routed | S11, 131a022 |
+| slice starting utilization | 54% | 55.8% (outline 127.44 x 91.26 um, 1.40:1, fixed at the first RTL freeze) | S11, 131a022 |
+| SLVT share of cells | at most 25% | slice 15.5%, top 6.9% | scripts/vt_share.py on S11 and T13's first database, 2283343 |
+| power, whole die, virus load | (no limit) | 165.7 mW | sign-off T13, 131a022 |
+| power-virus write acceptance | full rate | 0.67 per cycle (open) | bench test=workload, sign-off S11, 131a022 |
+| writes alone, banks in rotation | one per cycle | 1.0 per cycle | bench test=workload, sign-off S11, 131a022 |
 
 Figures that rest on the SRAM's typical-only view or on its 3.5 mW power
 estimate are estimates, which covers every power and IR figure.
@@ -83,36 +85,30 @@ Closed: the specification and its review, the two Murphi models (make
 model), the RTL of both levels (frozen), the bench with its reference
 model and the slice-level bench, constraints in both modes, both
 floorplans with their power grids and the top's bump list, scan swap and
-stitching, both levels' back ends to GDS with their threshold-swap and
-routed timing ECOs, the sign-off of both levels, flat IR of the whole
-die, and the project's own checks
-(floorplan, bumps, four-state run, scan shift, Vt share, SRAM power
-share, flat IR, flat timing), each seen to fail on a bad input. The one
-slice mutant that survives every bench (mutant 17 of run S10's draw, 16
-of run S9's, a gate of the walker's next-range search in bank 0) is
-proven by `make formal` never to change the walker's choice in a
-reachable cycle, for all four banks, so no bench can catch it. The proof
-assumes the subrange port rule at the slice's ports, which a second
-proof shows that the top keeps at all eight slices
+stitching, the slice's back end to GDS and its sign-off, and the
+project's own checks (floorplan, bumps, four-state run, scan shift, Vt
+share, SRAM power share, flat IR, flat timing), each seen to fail on a
+bad input. The one slice mutant that survives every bench (mutant 17 of
+the draw of runs S10 and S11, 16 of run S9's, a gate of the walker's
+next-range search in bank 0) is proven by `make formal` never to change
+the walker's choice in a reachable cycle, for all four banks, so no bench
+can catch it. The proof assumes the subrange port rule at the slice's
+ports, which a second proof shows that the top keeps at all eight slices
 (runs/fcu_slice_formal.rst). Open:
 
-- flat timing of run T12 with run S10 in every copy misses in five of its
-  twelve sessions (runs/fcu_flat_timing.rst, section 11): setup by
-  16.6 ps at SS from core_rst_n into the divider's hold count, which
-  sign-off reads at +6.6 ps with the port's delay counted from another
-  reference, and by 6.9 ps across the boundary from cfg_window[11] into
-  slices 3 and 7, and hold by 10.5 ps at FF and 5.3 ps at TT from the
-  lkp_state_valid register of slices 3 and 7 to its die port, which
-  sign-off reads at +4.9 ps through the slice's view;
-- the hold of the slices' L2 pins at FF rests on a narrow window of the
-  top's clock balance: the input pins' hold arcs reach 120.7 ps after
-  the slice pin, because the slice's L2 input registers lie at the late
-  end of its tree, and the output pins' clock-to-output is 203.3 ps,
-  while the eight slice pins arrive over 10 ps. Run T12 meets it only
-  after its ECO removed one padding buffer, and SLICE_CLOCK_LATENCY is
-  copied by hand from the slice view's longest clock tree path. Clocking
-  the slice's L2 input registers nearer its mean latency would widen the
-  window, which was not done;
+- the top's sign-off on the frozen RTL: run T13 failed setup by 1.5 ps at
+  SS and slew at two pins (runs/fcu_top_route.rst, section 12), and its
+  ECO was being run again;
+- flat timing of the whole die: on run T13's first database it misses
+  setup by 33.0 ps at SS from the input ports cmd_valid and cpl_ready,
+  whose delays it counts from a top register up to 31 ps later than the
+  top's sign-off does (runs/fcu_flat_timing.rst, section 12);
+- the hold of the slices' L2 input pins at FF rests on the top's clock
+  balance, since their nets take no cell, and SLICE_CLOCK_LATENCY is
+  copied by hand from the slice view's longest clock tree path;
+- the slow slice view's hold values are taken at 60 ps of input slew, so
+  they are up to 20 ps low for a pin driven with less slew, and the top's
+  hold at SS through the views is no bound; flat timing reads it;
 - the power-virus write rate, 0.67 per cycle against the full rate: the
   write unit places writes in order from one plan, and a lookup, which
   always wins its bank, takes the plan's bank in about a quarter of the
@@ -123,7 +119,7 @@ proof shows that the top keeps at all eight slices
   into the power-up reset, and the register block's outputs, axi_bvalid
   and axi_rvalid among them, stay unknown until its reset acts after the
   release. Run as make signoff runs it, on the final netlists of runs S10
-  and T12, axi_bvalid and axi_rvalid are unknown from cycle 8 to 17 and the
+  and T12 (not run on S11 and T13), axi_bvalid and axi_rvalid are unknown from cycle 8 to 17 and the
   AXI4-Lite readies to 21, with both resets released at cycle 16. A real
   enable register toggles from either start value, which the run cannot
   show, and no divider change was made. CI runs the four-state check on
@@ -153,7 +149,7 @@ python3-matplotlib; both targets install what is missing with apt.
 | `make test` | bench and mutants at both levels |
 | `make signoff` | both levels to GDS, the sign-off of each, and the project's scripts on the final databases |
 | `make model` | the two Murphi models of the ordering rules |
-| `make slice-place`, `make slice-final`, `make slice-eco-vt`, `make slice-eco`, `make slice-eco2`, `make slice-publish` | the slice flow through placement, to GDS, its threshold-swap ECO, its two ECOs with new cells and routing, and the final views for the top in build/slice_views |
+| `make slice-place`, `make slice-final`, `make slice-eco-vt`, `make slice-eco`, `make slice-publish` | the slice flow through placement, to GDS, its threshold-swap ECO, its ECO with new cells and routing, and the final views for the top in build/slice_views |
 | `make top-place`, `make top-final`, `make top-eco-vt`, `make top-eco`, `make top-eco2` | the top flow through placement, to GDS, its threshold-swap ECO and the two passes of its timing ECO with routing (TOP_VARIANT=route SLICE_VIEWS=build/slice_views for the final top) |
 | `make flat-ir`, `make flat-timing` | the flat IR of the whole die and the flat timing of the hierarchy |
 | `make xcheck`, `make scan-shift`, `make vt-share`, `make sram-power` | the four-state run (RTL, the slice's netlist in the top's RTL, and, in make signoff, the top's netlist with the slice's), the scan shift run, the Vt share and the SRAM power share |
@@ -163,6 +159,12 @@ python3-matplotlib; both targets install what is missing with apt.
 | `make slice-latency` | the final slice's port-register clock latency at SS, against which the top's clock balance is read |
 
 Results go to `build/`, which is not part of the repository.
+
+Two ECO steps stay in the tree outside the build and CI: the slice's
+second ECO pass (`make slice-eco2`, flow/eco.mk), which the final slice of
+run S10 took at commit f37a28c, and the removal of padding buffers ahead
+of the top's trees (flow/fcu_top/eco_padding.tcl), which run T12's ECO ran
+at commit f37a28c.
 
 ## Contents
 

@@ -371,3 +371,22 @@ worst drop stays at the SRAM pins on the die's east edge. VSS's moved to
 the slice's clock buffer clkbuf_2_3_0_core_clk_regs in slice 0, where the
 slice's own sign-off also finds its worst drop. runs/fcu_ir_map.png is
 now this run's map.
+
+12 Run on the slice of run S11 and the first routed top of run T13
+==================================================================
+
+``make flat-ir flat-ir-record`` on the views of slice run S11 and a copy
+of the first routed top of run T13 after both passes of its timing ECO
+(build/t13a, the database whose sign-off failed; fcu_top_route.rst,
+section 12), with the top's own extraction and the activity of sign-off's
+power check (commit e0d3127):
+
+.. code-block:: text
+
+   load: slice 20.377 mW (14.000 mW in 4 SRAMs), top cells 1.988 mW, 8 slice copies, total 165.001 mW, scaled by 1.25
+   VDD  worst drop        10.25 mV   1.63 %  at (522.85, 196.43) um M4 in u_slice_3 (slice (125.41, 81.41))
+   VSS  worst drop        10.82 mV   1.72 %  at (64.48, 197.10) um M1 in u_slice_0 (slice (62.32, 82.08))
+   FLAT IR PASS: worst of VDD, VSS against 3 % at 1.25 times the load (27 s)
+
+The worst drops stand where run S10 and T12 put them. runs/fcu_ir_map.png
+is now this run's map.

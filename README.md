@@ -47,14 +47,17 @@ Flat timing of run T13's first database with run S11 in every copy
 meets every path inside the copies and across the slice boundary
 (setup +27.2 ps, hold +4.9 ps), and misses setup by 33.0 ps at SS on 35
 paths from the input ports cmd_valid and cpl_ready into the command
-clock gate and the tracker (runs/fcu_flat_timing.rst, section 12).
+clock gate and the tracker (runs/fcu_flat_timing.rst, section 12). Flat
+IR of that database meets the main acceptance item at 1.63% (VDD) and
+1.72% (VSS) at 1.25 times the virus load (runs/fcu_flat_ir.rst,
+section 12).
 
 The figures below name their run and commit. The runs are listed in the
 run log (runs/runs.rst).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| static IR, whole die, 1.25 x virus load | at most 3% per rail | VDD 1.63%, VSS 1.75% | flat IR on S10 and routed T12, f37a28c |
+| static IR, whole die, 1.25 x virus load | at most 3% per rail | VDD 1.63%, VSS 1.72% | flat IR on S11 and T13's first routed database, e0d3127 |
 | static IR, top level (slices as macros), virus load | at most 1.6% per rail | VDD 0.76%, VSS 0.69% | sign-off T13, 131a022 |
 | static IR, slice, virus load | at most 0.8% per rail | VDD 0.45%, VSS 0.48% | sign-off S11, 131a022 |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | sign-off S11, 131a022 |

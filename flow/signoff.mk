@@ -9,12 +9,13 @@
 # none, since its first pass leaves no clock pin over the slew limit. Its views are copied to one
 # folder, which the top's flow, the top's sign-off and the project's
 # scripts read. The final top is the routed variant 'route' after its
-# threshold-swap ECO (make top-eco-vt) and two passes of its routed timing
-# ECO (make top-eco, make top-eco2), in the variant 'eco2'.
+# threshold-swap ECO (make top-eco-vt), two passes of its routed timing
+# ECO (make top-eco, make top-eco2) and a last threshold swap (make
+# top-vt2), in the variant 'vt2'.
 SLICE_FINAL_RUN   = $(ECO_RUN)
 SLICE_VIEWS_FINAL = $(abspath build/slice_views)
 TOP_FINAL_VARIANT = route
-TOP_FINAL_RUN     = $(TOP_ECO2_RUN)
+TOP_FINAL_RUN     = $(TOP_VT2_RUN)
 SIGNOFF_LOG       = build/signoff_make
 
 SLICE_PUBLISHED = fcu_slice.lef fcu_slice_slow.lib fcu_slice_typ.lib fcu_slice_fast.lib \
@@ -61,7 +62,7 @@ signoff_step = { $(2); } > $(SIGNOFF_LOG)/$(1).log 2>&1; \
 signoff: sram-views
 	@rm -rf $(SIGNOFF_LOG) && mkdir -p $(SIGNOFF_LOG)
 	$(MAKE) --no-print-directory slice-publish
-	$(MAKE) --no-print-directory $(TOP_FINAL) top-eco2
+	$(MAKE) --no-print-directory $(TOP_FINAL) top-vt2
 	@$(call signoff_step,fcu_slice,signoff run signoff/fcu_slice.toml -j $(SIGNOFF_JOBS))
 	@$(call signoff_step,fcu_top,signoff run signoff/fcu_top.toml -j $(SIGNOFF_JOBS))
 	@$(call signoff_step,flat_timing,$(MAKE) --no-print-directory flat-timing)

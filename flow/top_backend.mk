@@ -182,3 +182,36 @@ $(TOP_ECO2_RUN)/6_1_fill.odb: $(TOP_ECO2_RUN)/6_0_eco_slow.odb
 $(TOP_ECO2_RUN)/6_final.gds: $(TOP_ECO2_RUN)/6_1_fill.odb
 	$(TOP_ECO2_ORFS) do-6_report do-gds
 	cp $(TOP_ECO2_RUN)/6_1_fill.sdc $(TOP_ECO2_RUN)/6_final.sdc
+
+# --------------------------------------------------------------------------
+# Last threshold swaps on the routed timing ECO: variant 'vt2'
+# --------------------------------------------------------------------------
+# Run T13's sign-off read setup 1.5 ps short (cmd_valid into the command
+# clock gate) where the ECO's own timing read +4.5 ps, so the gates of
+# every path within 10 ps of a miss go one flavour faster, without new
+# routing (eco_vt.tcl).
+TOP_VT2_RUN  = $(TOP_WORK)/results/asap7/fcu_top/vt2
+TOP_VT2_ORFS = $(TOP_BACK_ORFS) FLOW_VARIANT=vt2 VT_SETUP_MARGIN=10
+
+.PHONY: top-vt2
+top-vt2: top-eco2
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(TOP_VT2_RUN)/6_final.gds
+
+$(TOP_VT2_RUN)/6_0_source.odb: $(TOP_ECO2_RUN)/6_final.odb
+	mkdir -p $(TOP_VT2_RUN)
+	cp $(TOP_ECO2_RUN)/6_final.sdc $(TOP_VT2_RUN)/6_0_source.sdc
+	cp $(TOP_ECO2_RUN)/6_final.spef $(TOP_VT2_RUN)/6_0_source.spef
+	cp $(TOP_ECO2_RUN)/1_2_yosys.v $(TOP_VT2_RUN)/1_2_yosys.v
+	cp $(TOP_ECO2_RUN)/6_final.odb $@
+
+$(TOP_VT2_RUN)/6_0_vt_slow.odb: $(TOP_VT2_RUN)/6_0_source.odb $(TOP_DIR)/eco_vt.tcl $(TOP_DIR)/fcu_top.sdc
+	$(TOP_VT2_ORFS) run CORNERS=slow ECO_STEP=slow \
+	  RUN_SCRIPT=$(abspath $(TOP_DIR)/eco_vt.tcl) RUN_LOG_NAME_STEM=6_0_vt_slow
+
+$(TOP_VT2_RUN)/6_1_fill.odb: $(TOP_VT2_RUN)/6_0_vt_slow.odb
+	$(TOP_VT2_ORFS) run CORNERS=fast ECO_STEP=fast \
+	  RUN_SCRIPT=$(abspath $(TOP_DIR)/eco_vt.tcl) RUN_LOG_NAME_STEM=6_0_vt_fast
+
+$(TOP_VT2_RUN)/6_final.gds: $(TOP_VT2_RUN)/6_1_fill.odb
+	$(TOP_VT2_ORFS) do-6_report do-gds
+	cp $(TOP_VT2_RUN)/6_1_fill.sdc $(TOP_VT2_RUN)/6_final.sdc

@@ -4,7 +4,7 @@
 
 FLAT_OUT          ?= build/flat_timing
 FLAT_SLICE_DIR    ?= build/slice_views
-FLAT_TOP_DIR      ?= build/orfs/results/asap7/fcu_top/eco2
+FLAT_TOP_DIR      ?= build/orfs/results/asap7/fcu_top/vt2
 FLAT_SLICE_REPORT ?= build/signoff/fcu_slice/report.json
 FLAT_TOP_REPORT   ?= build/signoff/fcu_top/report.json
 FLAT_JOBS         ?= 2

@@ -11,7 +11,7 @@ design  = "designs/fcu_top.json"
 # The supplies are fed at the bump points of the bump list (bumps.toml).
 
 [vars]
-top_run      = "build/orfs/results/asap7/fcu_top/eco2"
+top_run      = "build/orfs/results/asap7/fcu_top/vt2"
 slice_views  = "build/slice_views"
 slice_report = "build/signoff/fcu_slice/report.json"
 

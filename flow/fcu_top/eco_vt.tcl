@@ -81,9 +81,11 @@ proc data_gates {path_end} {
 
 set swaps 0
 if {$step eq "slow"} {
-  # Setup: every gate of the failing paths one flavour faster
+  # Setup: every gate of the failing paths one flavour faster. A margin in
+  # VT_SETUP_MARGIN (ps) takes paths that meet by less than it as well.
+  set setup_margin [expr {[info exists ::env(VT_SETUP_MARGIN)] ? $::env(VT_SETUP_MARGIN) : 0}]
   for {set round 1} {$round <= 4} {incr round} {
-    set ends [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 \
+    set ends [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 200 \
                 -endpoint_path_count 1]
     if {![llength $ends]} {
       break

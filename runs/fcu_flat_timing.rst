@@ -446,3 +446,34 @@ u_tracker.g_entry[6].tag[2], clocked behind a clock gate at 673.2 ps late
 at SS, against the mean of 631.7 ps of the top's 1,488 registers, and
 the command clock gate's clock pin sits at the root side of the tree; the
 top's sign-off reads the same path at -1.5 ps.
+
+13 Run on the final routed top of run T13 and slice run S11
+===========================================================
+
+``make flat-timing FLAT_JOBS=4 FLAT_OUT=build/flat_timing_t13`` (commit
+2283343) timed run T13 after both passes of its ECO as run again (variant
+eco2; the last threshold swap, variant vt2, changed two cells on none of
+these paths) with run S11 in all eight copies:
+
+.. code-block:: text
+
+   mode   corner check   slice own  slice flat  top own  top flat
+   func   SS     setup        11.8        11.8      n/a     -32.2
+   func   SS     hold         17.4        30.2      n/a      25.9
+   func   TT     setup       229.6       229.6      n/a      67.8
+   func   TT     hold         16.7        18.0      n/a      12.1
+   func   FF     setup       316.2       332.3      n/a     111.7
+   func   FF     hold         11.1        11.1      n/a       5.0
+   shift  SS     setup      9068.8      9068.8      n/a    4278.4
+   shift  SS     hold         17.4        30.2      n/a      25.9
+   shift  TT     setup      9286.6      9286.6      n/a    4422.1
+   shift  TT     hold         16.7        18.0      n/a      12.1
+   shift  FF     setup      9362.6      9389.3      n/a    4505.5
+   shift  FF     hold         11.1        11.1      n/a       5.0
+   FAIL: setup WNS -32.2 ps, TNS -371.8 ps [func SS]
+   FLAT_TIMING FAIL
+
+As in section 12, every path inside the copies and across the slice
+boundary meets (boundary setup +27.1 ps at SS), and 34 paths from
+cmd_valid and cpl_ready miss setup at SS, by up to 32.2 ps into the
+command clock gate. No further ECO was run for them.

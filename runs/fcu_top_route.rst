@@ -829,3 +829,45 @@ to the buffer name it is given. Clock ports now keep their buffer, and the
 repeater is found as the load's new driver (commit bafecf2, probed on
 the first final database). Both ECO passes were then run again
 from the threshold-swap database.
+
+The ECO run again (commit 2283343) put a repeater on scan_out[1] in its
+first pass and found slice 2's scan_in[0] within its limit after
+repair_design; it moved no input buffer, since the ECO's own timing read
+setup +7.3 ps and +4.5 ps at SS in its two passes:
+
+.. code-block:: text
+
+   [INFO FLW-0815] scan_out[1] over its slew limit: repeater eco_slewbuf_05652 on scan_out[1] at (115.2, 96.1)
+   FIGURES eco_slow_repaired setup_wns     7.3  setup_tns       0.0  hold_wns   11.0  hold_tns     0.0
+   FIGURES eco_fast_repaired setup_wns   103.4  setup_tns       0.0  hold_wns   10.2  hold_tns     0.0
+   FIGURES eco_slow_repaired setup_wns     4.5  setup_tns       0.0  hold_wns   18.8  hold_tns     0.0
+   FIGURES eco_fast_repaired setup_wns   126.1  setup_tns       0.0  hold_wns   10.0  hold_tns     0.0
+
+Both passes routed with no violation (the second in 6 passes). A last
+threshold swap on the routed result (variant vt2, ``make top-vt2``, gates
+of paths within 10 ps of a miss one flavour faster) read setup -2.9 ps at
+SS on that extraction and made two swaps, since the gates of the failing
+paths are already SLVT; it left the slack unchanged.
+
+Sign-off of variant vt2 (``signoff run signoff/fcu_top.toml -j 10`` at
+commit 2283343 with the vt2 changes, not recorded) passed the electrical
+check and failed slack alone:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.00289 ns (at least 0), cmd_valid to u_intake.u_command_gate.u_icg/ENA; 2 of 4055 endpoints miss, by 0.003929 ns in all
+   PASS  electrical   13 of 13 items passed, 25 s
+   PASS  gatesim      24 of 24 items passed, 251 s
+   PASS  drc          3 of 3 items passed, 1117 s
+   SIGNOFF FAIL fcu_top (not signed off): 29 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults
+
+The two endpoints are the command clock gate's enable and the tracker's
+outstanding count, both from cmd_valid. Its port delay counts from a top
+register (g_queue[7].u_queue.sub_last[4] in sign-off,
+u_tracker.g_entry[6].tag[2] in flat timing), while the clock gate's
+clock pin sits at the root side of the tree, so the half-cycle input
+budget of 470 ps leaves these paths no room for the 78 ps that the port's
+own driver takes on the long net to its input buffer. Moving that buffer
+to the port (second attempt above) made the flow's setup worse after
+repair. No ECO closed them, and run T13 is not signed off.
+

@@ -42,7 +42,7 @@ T11    fcu_top    routing,       -160.7 ps   -486 ps    -38.9 ps   0         n/a
                   stopped        (flow)                 (flow)
 T12    fcu_top    sign-off       +6.6 ps     0          +4.9 ps    0         0      1,418 um2    fcu_top_route
 S11    fcu_slice  sign-off       +11.8 ps    0          +11.1 ps   0         0      3,627 um2    fcu_slice_s11
-T13    fcu_top    sign-off,      -1.5 ps     -2 ps      +4.9 ps    0         0      1,444 um2    fcu_top_route
+T13    fcu_top    sign-off,      -2.9 ps     -4 ps      met        0         0      not read     fcu_top_route
                   failed
 =====  =========  =============  ==========  =========  =========  ========  =====  ===========  ===============
 
@@ -260,4 +260,8 @@ had judged on placement estimates. Flat timing of that database met
 every path across the slice boundary and missed setup by 33.0 ps from
 cmd_valid and cpl_ready (fcu_flat_timing.rst, section 12). Its routed ECO
 gained a repeater step for nets still over their slew limit on their
-extraction, and was run again (fcu_top_route.rst, section 12).
+extraction, and was run again, with a last threshold swap (variant vt2).
+Its sign-off then failed slack alone, setup -2.9 ps at SS from cmd_valid,
+and flat timing missed setup by 32.2 ps at SS from cmd_valid and
+cpl_ready (fcu_top_route.rst, section 12; fcu_flat_timing.rst, section
+13). It is not signed off.

@@ -17,7 +17,7 @@ the north-west corner.
 
 ![Routed top](runs/fcu_top_route.png)
 
-The routed top (run T12, after its second timing ECO pass): the eight
+The routed top (run T13, variant vt2, not signed off): the eight
 slices as their abstracts, with their M5 and M6 grid and keep-outs,
 around the spine of top logic in the middle.
 
@@ -34,23 +34,28 @@ mean clock. Every input pin of its views but the clock carries a 60 ps
 slew limit, and the slow view is written at that slew.
 
 The top is run T13 (runs/fcu_top_route.rst, section 12), against run
-S11's views. Its tree puts the slice pins ahead of the top's registers by
-the slice view's longest clock tree path (333 ps at SS). Its first
-sign-off failed setup by 1.5 ps at SS (cmd_valid into the command clock
-gate) and slew at two pins (scan_out[1] at 406 ps, slice 2's scan_in[0]
-at 61.8 ps against 60 ps). Its routed ECO now gives a one-load net that
-is still over its slew limit a repeater, and was being run again when
-this was written. The last top signed off is run T12 (commit f37a28c),
-on the RTL frozen before b594ff6 and the views of slice run S10.
+S11's views, in the variant vt2 (make top-vt2). Its tree puts the slice
+pins ahead of the top's registers by the slice view's longest clock tree
+path (333 ps at SS). Its routed ECO gives a one-load net still over its
+slew limit on its extraction a repeater. Its sign-off fails one check,
+slack: setup misses by 2.9 ps at SS on two paths from the input port
+cmd_valid, into the command clock gate and the tracker's outstanding
+count. Run T13 is therefore not signed off. The last top signed off is
+run T12 (commit f37a28c), on the RTL frozen before b594ff6 and the views
+of slice run S10.
 
-Flat timing of run T13's first database with run S11 in every copy
-meets every path inside the copies and across the slice boundary
-(setup +27.2 ps, hold +4.9 ps), and misses setup by 33.0 ps at SS on 35
-paths from the input ports cmd_valid and cpl_ready into the command
-clock gate and the tracker (runs/fcu_flat_timing.rst, section 12). Flat
-IR of that database meets the main acceptance item at 1.63% (VDD) and
-1.72% (VSS) at 1.25 times the virus load (runs/fcu_flat_ir.rst,
-section 12).
+Flat timing of run T13 with run S11 in every copy meets every path
+inside the copies and across the slice boundary (setup +27.1 ps, hold
++5.0 ps), and misses setup by up to 32.2 ps at SS on 34 paths from the input
+ports cmd_valid and cpl_ready into the command clock gate and the
+tracker (runs/fcu_flat_timing.rst, section 13). Flat
+IR of run S11 with run T13's first routed database, before its ECO was
+run again, meets the main acceptance item at 1.63% (VDD) and 1.72% (VSS)
+at 1.25 times the virus load (runs/fcu_flat_ir.rst, section 12); it was
+not run on the final database. The Vt share was read on both levels'
+databases (slice 15.5%, top 6.9% SLVT); the four-state run of the top's
+netlist, the scan shift runs, the SRAM power share and the floorplan and
+bump checks were not run on runs S11 and T13.
 
 The figures below name their run and commit. The runs are listed in the
 run log (runs/runs.rst).
@@ -61,13 +66,13 @@ run log (runs/runs.rst).
 | static IR, top level (slices as macros), virus load | at most 1.6% per rail | VDD 0.76%, VSS 0.69% | sign-off T13, 131a022 |
 | static IR, slice, virus load | at most 0.8% per rail | VDD 0.45%, VSS 0.48% | sign-off S11, 131a022 |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | sign-off S11, 131a022 |
-| top sign-off | SIGNOFF PASS | open: run T13 failed slack and electrical (setup -1.5 ps, two slews); last pass T12 on the earlier RTL, 29 checks | sign-off T13, 131a022; T12, f37a28c |
+| top sign-off | SIGNOFF PASS | missed (open): run T13 fails slack alone (setup -2.9 ps); last pass T12 on the earlier RTL, 29 checks | sign-off T13 (vt2), 2283343; T12, f37a28c |
 | slice setup and hold, SS and FF, both modes | slack not negative | setup +11.8 ps, hold +11.1 ps (L2 outputs +17.9 ps) | sign-off S11, 131a022 |
-| top setup and hold, SS and FF, both modes | slack not negative | missed (open): setup -1.5 ps, hold +4.9 ps | sign-off T13, 131a022 |
+| top setup and hold, SS and FF, both modes | slack not negative | missed (open): setup -2.9 ps at SS (cmd_valid), hold met | sign-off T13 (vt2), 2283343 |
 | slice clock-pin slew at TT | at most 60 ps | 49.1 ps, 0 of 2,888 pins over | sign-off S11, 131a022 |
 | top clock-pin slew at TT | at most 60 ps | 54.6 ps, 0 of 1,488 pins over | sign-off T13, 131a022 |
 | DRC, LVS, GDS, both levels | clean, no class beyond a stock block's | passed (slice deck on 36 of 130 windows, top deck on 223 of 1,113) | sign-off S11 and sign-off T13, 131a022 |
-| flat timing across the hierarchy, every corner and mode | slack not negative | missed (open): setup -33.0 ps at SS from cmd_valid and cpl_ready; across the boundary setup +27.2 ps, hold +4.9 ps | make flat-timing on S11 and T13's first database, 131a022 |
+| flat timing across the hierarchy, every corner and mode | slack not negative | missed (open): setup -32.2 ps at SS from cmd_valid and cpl_ready; across the boundary setup +27.1 ps, hold +5.0 ps | make flat-timing on S11 and T13 (eco2), 2283343 |
 | sweep rate, aligned clear | 64 tiles/cycle/slice | 64.0 | sign-off S11, 131a022 |
 | lookup latency | at most 7 cycles | 5 | sign-off S11, 131a022 |
 | bench on RTL and netlists | every run passes | 15 of 15 runs, gatesim 24 of 24 at each level | sign-off S11 and sign-off T13, 131a022 |
@@ -99,13 +104,16 @@ can catch it. The proof assumes the subrange port rule at the slice's
 ports, which a second proof shows that the top keeps at all eight slices
 (runs/fcu_slice_formal.rst). Open:
 
-- the top's sign-off on the frozen RTL: run T13 failed setup by 1.5 ps at
-  SS and slew at two pins (runs/fcu_top_route.rst, section 12), and its
-  ECO was being run again;
-- flat timing of the whole die: on run T13's first database it misses
-  setup by 33.0 ps at SS from the input ports cmd_valid and cpl_ready,
-  whose delays it counts from a top register up to 31 ps later than the
-  top's sign-off does (runs/fcu_flat_timing.rst, section 12);
+- the top's sign-off on the frozen RTL: run T13 misses setup by 2.9 ps at
+  SS from cmd_valid into the command clock gate and the tracker, whose
+  clock pins sit at the root side of the tree; the port's own driver
+  takes 78 ps on the long net to its input buffer, and moving that buffer
+  to the port made the flow's setup worse after repair
+  (runs/fcu_top_route.rst, section 12). No ECO closed it;
+- flat timing of the whole die misses setup by 32.2 ps at SS on the same
+  ports and on cpl_ready, whose delays it counts from a top register
+  clocked later than sign-off's reference (runs/fcu_flat_timing.rst,
+  sections 12 and 13);
 - the hold of the slices' L2 input pins at FF rests on the top's clock
   balance, since their nets take no cell, and SLICE_CLOCK_LATENCY is
   copied by hand from the slice view's longest clock tree path;
@@ -153,7 +161,7 @@ python3-matplotlib; both targets install what is missing with apt.
 | `make signoff` | both levels to GDS, the sign-off of each, and the project's scripts on the final databases |
 | `make model` | the two Murphi models of the ordering rules |
 | `make slice-place`, `make slice-final`, `make slice-eco-vt`, `make slice-eco`, `make slice-publish` | the slice flow through placement, to GDS, its threshold-swap ECO, its ECO with new cells and routing, and the final views for the top in build/slice_views |
-| `make top-place`, `make top-final`, `make top-eco-vt`, `make top-eco`, `make top-eco2` | the top flow through placement, to GDS, its threshold-swap ECO and the two passes of its timing ECO with routing (TOP_VARIANT=route SLICE_VIEWS=build/slice_views for the final top) |
+| `make top-place`, `make top-final`, `make top-eco-vt`, `make top-eco`, `make top-eco2`, `make top-vt2` | the top flow through placement, to GDS, its threshold-swap ECO, the two passes of its timing ECO with routing and a last threshold swap (TOP_VARIANT=route SLICE_VIEWS=build/slice_views for the final top) |
 | `make flat-ir`, `make flat-timing` | the flat IR of the whole die and the flat timing of the hierarchy |
 | `make xcheck`, `make scan-shift`, `make vt-share`, `make sram-power` | the four-state run (RTL, the slice's netlist in the top's RTL, and, in make signoff, the top's netlist with the slice's), the scan shift run, the Vt share and the SRAM power share |
 | `make formal` | the formal proofs that the slice's surviving mutant never changes the walker's choice and that the top keeps the subrange port rule, each with a refuted bad case |

@@ -102,9 +102,14 @@ module fcu_cmd_intake (
   // Command register, cycle 1
   // --------------------------------------------------------------------------
 
+  // The register takes cmd_data in every cycle in which the port is ready,
+  // accepted or not: only a cycle after an acceptance (command_valid) reads
+  // it. The gate's enable is then a register, and the port's cmd_valid,
+  // which arrives half a cycle late, does not reach the gate, whose clock
+  // pin is clocked ahead of the registers behind it.
   fcu_clock_gate u_command_gate (
     .clk         (clk),
-    .enable      (accept),
+    .enable      (cmd_ready),
     .test_enable (scan_en),
     .gated_clk   (command_clk)
   );

@@ -41,7 +41,7 @@ TOP_SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) $(SLICE_LIB_SLOW) \
   $(TOP_DIR)/config.mk $(TOP_DIR)/fcu_top.sdc flow/top.mk
 TOP_FLOORPLAN_INPUTS = $(SLICE_LEF) $(SLICE_LIB_FAST) flow/common/scan_swap.tcl \
   $(TOP_DIR)/macro_place.tcl $(TOP_DIR)/pins.tcl $(TOP_DIR)/pdn.tcl
-TOP_PLACE_INPUTS = $(TOP_DIR)/scan.tcl $(TOP_DIR)/repair_place.tcl \
+TOP_PLACE_INPUTS = $(TOP_DIR)/scan.tcl $(TOP_DIR)/repair_place.tcl $(TOP_DIR)/port_buffers.tcl \
   flow/common/scan_stitch.tcl flow/common/supply_connect.tcl
 
 define top_stamp

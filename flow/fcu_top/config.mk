@@ -68,7 +68,14 @@ export PDN_TCL              = $(TOP_DIR)/pdn.tcl
 # --------------------------------------------------------------------------
 export PLACE_DENSITY         = 0.40
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan.tcl
+export PRE_RESIZE_TCL        = $(TOP_DIR)/port_buffers.tcl
 export POST_RESIZE_TCL       = $(TOP_DIR)/repair_place.tcl
+# Input ports whose buffer stands at the port (port_buffers.tcl): the
+# handshake inputs that feed control logic in the cycle they arrive.
+export TOP_PORT_BUFFERS      = cmd_valid cpl_ready
+# Room that the flow leaves on the inputs into the top's own logic, in ps
+# (fcu_top.sdc): flat timing reads their budget from a later reference.
+export TOP_FLOW_INPUT_MARGIN = 45
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/supply_connect.tcl
 
 # --------------------------------------------------------------------------

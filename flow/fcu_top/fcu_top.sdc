@@ -106,6 +106,18 @@ set_input_delay  {*}$cfg  -min 0   [get_ports cfg_rst_n]
 set_output_delay {*}$core -max 470 [get_ports cfg_phase]
 set_output_delay {*}$core -min 0   [get_ports cfg_phase]
 
+# The flow alone (not sign-off, which sets SIGNOFF_MODE, nor flat timing)
+# gives the inputs into the top's own logic TOP_FLOW_INPUT_MARGIN ps less
+# than their budget. Flat timing of the die counts port delays from the
+# register nearest the mean arrival of all the die's registers, the
+# slices' among them, which came 41.5 ps after the top's own reference at
+# SS (run T13). The top's repairs then leave that much room on these
+# paths. The budget that sign-off reads is the one above.
+if {![info exists ::env(SIGNOFF_MODE)] && [info exists ::env(TOP_FLOW_INPUT_MARGIN)]} {
+  set_input_delay {*}$core -max [expr {470 + $::env(TOP_FLOW_INPUT_MARGIN)}] \
+    [get_ports {cmd_valid cmd_data* cpl_ready core_rst_n}]
+}
+
 # Scan
 set scan_in  [get_ports {scan_en scan_in*}]
 set scan_out [get_ports scan_out*]

@@ -34,6 +34,8 @@ module fcu_tracker (
   logic                             reset_n;
   logic [COUNT_BITS-1:0]            outstanding;
   logic                             taken;
+  logic                             taken_q;
+  logic [COUNT_BITS-1:0]            counted;
 
   logic [4:0]                       tail;
   logic [4:0]                       head;
@@ -67,16 +69,32 @@ module fcu_tracker (
   // taken at the port, so the one held in the completion register counts.
   assign taken = cpl_valid & cpl_ready;
 
-  // accept and taken arrive late from the ports, so they select last
+  // accept and taken arrive late from the ports. The count register
+  // therefore follows their registered copies, alloc_valid (the command
+  // register's valid, one cycle after acceptance) and taken_q, and the
+  // outstanding count adds the one and takes off the other. The count
+  // register then takes no port in the cycle in which it arrives, and
+  // outstanding equals acceptances less completions taken before this
+  // cycle, as if the register followed accept and taken themselves.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      outstanding <= '0;
-    end else if (accept && !taken) begin
-      outstanding <= outstanding + COUNT_BITS'(1);
-    end else if (taken && !accept) begin
-      outstanding <= outstanding - COUNT_BITS'(1);
+      taken_q <= 1'b0;
+    end else begin
+      taken_q <= taken;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      counted <= '0;
+    end else if (alloc_valid && !taken_q) begin
+      counted <= counted + COUNT_BITS'(1);
+    end else if (taken_q && !alloc_valid) begin
+      counted <= counted - COUNT_BITS'(1);
+    end
+  end
+
+  assign outstanding = counted + COUNT_BITS'(alloc_valid) - COUNT_BITS'(taken_q);
 
   assign room         = (outstanding < COUNT_BITS'(TRACK_DEPTH));
   assign room_for_two = (outstanding < COUNT_BITS'(TRACK_DEPTH - 1));

@@ -21,14 +21,17 @@ ECO_REPORTS  = $(SLICE_WORK)/reports/asap7/fcu_slice/$(ECO_VARIANT)
 # hold 11.4 ps worse inside each slice than the slice alone, so hold keeps 12.
 # A pin swap changes which net a pin takes without changing the cell, so
 # the routing ECO would not see it: pin swaps are off (run S6 made none).
+# Routing misses left after the changed nets are routed are cleared by one
+# round over the nets within 2 um of each, in a session of its own
+# (eco_violations.tcl); the stage fails if any remain.
 ECO_EXTRA   ?=
 ECO_SETTINGS = FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) \
   SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=12 SLEW_MARGIN=10 CAP_MARGIN=10 \
-  SKIP_PIN_SWAP=1 $(ECO_EXTRA)
+  SKIP_PIN_SWAP=1 ECO_VIOLATION_RADIUS=2 ECO_VIOLATION_ROUNDS=1 $(ECO_EXTRA)
 SLICE_ECO_ORFS = $(SLICE_BACK_ORFS) $(ECO_SETTINGS)
 
 ECO_INPUTS = $(SLICE_DIR)/eco.tcl $(SLICE_DIR)/figures.tcl $(SLICE_DIR)/fcu_slice.sdc \
-  flow/common/eco_route.tcl flow/eco.mk
+  flow/common/eco_route.tcl flow/common/eco_violations.tcl flow/eco.mk
 
 # --------------------------------------------------------------------------
 # Targets
@@ -53,6 +56,8 @@ $(ECO_RUN)/6_0_source.odb: $(ECO_SOURCE)
 $(ECO_RUN)/6_1_fill.odb: $(ECO_RUN)/6_0_source.odb $(ECO_INPUTS)
 	$(SLICE_ECO_ORFS) run CORNERS="slow typ fast" \
 	  RUN_SCRIPT=$(abspath $(SLICE_DIR)/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
+	$(SLICE_ECO_ORFS) run CORNERS=slow \
+	  RUN_SCRIPT=$(abspath flow/common/eco_violations.tcl) RUN_LOG_NAME_STEM=6_0_eco_violations
 
 # Final report with extraction, netlist and GDS
 $(ECO_RUN)/6_final.gds: $(ECO_RUN)/6_1_fill.odb

@@ -297,3 +297,91 @@ proc eco_route_release {held changed} {
     }
   }
 }
+
+# --------------------------------------------------------------------------
+# Violations left by the routing of the changed nets
+# --------------------------------------------------------------------------
+# With every other net held, the router can fail to clear a miss that it
+# could clear by moving a neighbour: slice run S12's ECO left one M2
+# spacing miss between a rerouted net and an SRAM's pin area after all of
+# its iterations. Each round reads the router's report, and routes again
+# the nets that it names together with every net that has a shape within
+# ECO_VIOLATION_RADIUS um of a miss, with all other nets held. The stage
+# fails if misses remain after ECO_VIOLATION_ROUNDS rounds. A round must
+# start in a session of its own (eco_violations.tcl): in the session that
+# had just routed the changed nets, the router stopped on stale guides
+# (DRT-0218), while the same round in a new session cleared the miss.
+#
+# eco_route_violations drc_file route_args
+#   drc_file   the report that detailed_route wrote (-output_drc)
+#   route_args arguments for detailed_route, writing to drc_file again
+# Returns the number of rounds that were needed.
+
+proc eco_route_read_violations {drc_file} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set nets  [dict create]
+  set boxes {}
+  if {![file exists $drc_file]} {
+    utl::error FLW 906 "no routing report $drc_file"
+  }
+  set input [open $drc_file]
+  set lines [split [read $input] "\n"]
+  close $input
+  set count 0
+  foreach line $lines {
+    if {[regexp {^violation type:} $line]} {
+      incr count
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          set name [string map {\\ {}} $name]
+          set net [$block findNet $name]
+          if {$net eq "NULL"} {
+            utl::error FLW 907 "routing report names net $name, which is not in the design"
+          }
+          if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets $name $net
+          }
+        }
+      }
+    } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> xl yl xh yh]} {
+      lappend boxes [lmap v [list $xl $yl $xh $yh] {expr {round($v * $dbu)}}]
+    } elseif {[string trim $line] ne ""} {
+      utl::error FLW 908 "routing report line not understood: $line"
+    }
+  }
+  if {[llength $boxes] != $count} {
+    utl::error FLW 909 "routing report of $count violations gives [llength $boxes] boxes"
+  }
+  return [list $count $nets $boxes]
+}
+
+proc eco_route_violations {drc_file route_args} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set radius [expr {round($::env(ECO_VIOLATION_RADIUS) * $dbu)}]
+  set rounds 0
+  lassign [eco_route_read_violations $drc_file] count nets boxes
+  while {$count > 0} {
+    if {$rounds >= $::env(ECO_VIOLATION_ROUNDS)} {
+      utl::error FLW 910 "$count routing violations left after $rounds rounds ($drc_file)"
+    }
+    incr rounds
+    set grown {}
+    foreach box $boxes {
+      lassign $box xl yl xh yh
+      lappend grown [list [expr {$xl - $radius}] [expr {$yl - $radius}] \
+        [expr {$xh + $radius}] [expr {$yh + $radius}]]
+    }
+    utl::info FLW 911 "round $rounds: $count routing violations, [dict size $nets] nets named, all nets within $::env(ECO_VIOLATION_RADIUS) um routed again"
+    lassign [eco_route_hold $nets $grown all] held changed
+    global_route -verbose
+    file delete -force $drc_file
+    detailed_route {*}$route_args
+    eco_route_release $held $changed
+    lassign [eco_route_read_violations $drc_file] count nets boxes
+  }
+  utl::info FLW 912 "no routing violations after $rounds further rounds"
+  return $rounds
+}

@@ -211,8 +211,10 @@ utl::info FLW 704 "[dict size $changed_nets] nets changed by the repair"
 # --------------------------------------------------------------------------
 # A pass that changed nothing keeps the routing as it is, since the
 # router stops on an empty guide list (DRT-0626).
+file delete -force $::env(REPORTS_DIR)/5_route_drc_eco.rpt
 if {[dict size $changed_nets] == 0 && [llength $changed] == 0} {
   set routed 0
+  close [open $::env(REPORTS_DIR)/5_route_drc_eco.rpt w]
 } else {
   set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
     -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1]

@@ -19,14 +19,14 @@ export PRE_CTS_TCL            = $(TOP_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(TOP_DIR)/cts_post.tcl
 
 # The slice pins are clocked ahead of the top registers by the slice
-# view's longest clock tree path at SS (333.7 ps for run S11), so that no
+# view's longest clock tree path at SS (336.7 ps for run S12), so that no
 # slice register is clocked after the top's. The L2 write and lookup pins
 # run straight from die ports, and their nets take no cell (slice_ports.tcl).
 # The slice gives its L2 outputs 60 ps of hold beyond its mean clock
 # (fcu_slice.sdc), and the hold of its L2 inputs rests on this balance:
 # their input registers lie at the late end of the slice's tree, later
 # than the port registers' mean (make slice-latency).
-export SLICE_CLOCK_LATENCY = 333
+export SLICE_CLOCK_LATENCY = 337
 
 # Hold is repaired with margin at the fast corner, because flat timing
 # reads hold at the slice pins 4 to 6 ps worse than the slice views do.

@@ -40,7 +40,7 @@ SB_DEPTH is set at the first synthesis to bring the slice nearest 24,000
 cells (section 9). TRACK_DEPTH exceeds SB_DEPTH, so a full scoreboard can
 occur.
 
-The RTL is frozen at commit b594ff6. A later change to it needs a reason
+The RTL is frozen at commit 8df053b. A later change to it needs a reason
 from a sign-off report, a review or a failing test, and is listed with that
 reason in the run log.
 

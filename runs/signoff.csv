@@ -8,18 +8,18 @@ fcu_slice,bench_sweep_tiles_per_cycle,64
 fcu_slice,bench_virus_end_ns,1687.4
 fcu_slice,bench_virus_start_ns,1211.62
 fcu_slice,bench_virus_write_accept_rate,0.6741
-fcu_slice,cell_area_um2,3626.82
+fcu_slice,cell_area_um2,3625.4
 fcu_slice,core_area_um2,11162.4
 fcu_slice,die_area_um2,11630.2
 fcu_slice,excepted_endpoints,0
 fcu_slice,exceptions,2
-fcu_slice,hold_slack_ns,0.011095
+fcu_slice,hold_slack_ns,0.004384
 fcu_slice,period_ns,0.943
-fcu_slice,power_mw,20.4664
-fcu_slice,setup_slack_ns,0.01176
+fcu_slice,power_mw,20.4651
+fcu_slice,setup_slack_ns,0.011557
 fcu_slice,synth_cells,26611
 fcu_slice,timed_endpoints,12396
-fcu_slice,wire_length_um,204812
+fcu_slice,wire_length_um,204763
 fcu_top,bench_cycles,7227
 fcu_top,bench_l2w_accept_rate_bank_rotation,1
 fcu_top,bench_l2w_accept_rate_one_bank,0.338

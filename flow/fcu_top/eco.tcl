@@ -198,68 +198,6 @@ if {$step eq "typ"} {
       [$buffer getName] [get_full_name $port] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
       [expr {double($new_x) / $dbu}] [expr {double($new_y) / $dbu}]]
   }
-
-  # The same holds at a slice output pin: the slice view's clock-to-output
-  # grows with the load on the pin, and run T14 read scan_out[1] of slice 7
-  # at 485 ps into 27 fF, with its first top buffer far along the wire to
-  # the die port (scan_out[17] -4.9 ps at SS). The ECO's session, with one
-  # corner loaded, counts output budgets from another reference register
-  # than sign-off with all three, and read that path more than 20 ps better.
-  # The one buffer that the slice output pin of a path within 50 ps of a
-  # miss drives therefore goes next to that pin, inside the spine's rows.
-  set row_low  [$core_area yMax]
-  set row_high [$core_area yMin]
-  foreach row [$block getRows] {
-    set row_low  [expr {min($row_low, [[$row getBBox] yMin])}]
-    set row_high [expr {max($row_high, [[$row getBBox] yMax])}]
-  }
-  foreach path_end [find_timing_paths -path_delay max -slack_max 50 -group_path_count 100 -endpoint_path_count 1] {
-    set pins [[$path_end path] pins]
-    if {[llength $pins] < 3} {
-      continue
-    }
-    set slice_iterm [sta::sta_to_db_pin [lindex $pins 1]]
-    if {$slice_iterm eq "NULL" || ![[[$slice_iterm getInst] getMaster] isBlock] ||
-        ![$slice_iterm isOutputSignal]} {
-      continue
-    }
-    set loads {}
-    foreach iterm [[$slice_iterm getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    if {[llength $loads] != 1} {
-      continue
-    }
-    set buffer [[lindex $loads 0] getInst]
-    if {[lsearch -exact $::eco_moved_insts [$buffer getName]] >= 0 ||
-        ![string match BUF* [[$buffer getMaster] getName]]} {
-      continue
-    }
-    set pin_box [$slice_iterm getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set width  [[$buffer getMaster] getWidth]
-    set height [[$buffer getMaster] getHeight]
-    set new_x [expr {min(max($pin_x, [$core_area xMin]), [$core_area xMax] - $width)}]
-    set new_y [expr {min(max($pin_y - $height / 2, $row_low), $row_high - $height)}]
-    lassign [$buffer getLocation] x y
-    if {abs($x - $new_x) + abs($y - $new_y) < 20 * $dbu} {
-      continue
-    }
-    $buffer setLocation $new_x $new_y
-    foreach buffer_iterm [$buffer getITerms] {
-      set net [$buffer_iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        est::estimate_parasitic_net [get_nets [$net getName]]
-      }
-    }
-    lappend ::eco_moved_insts [$buffer getName]
-    utl::info FLW 817 [format "buffer %s of slice pin %s moved from (%.1f, %.1f) to (%.1f, %.1f)" \
-      [$buffer getName] [get_full_name [lindex $pins 1]] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
-      [expr {double($new_x) / $dbu}] [expr {double($new_y) / $dbu}]]
-  }
   eco_figures slow_moved
 
   # The SDC holds the slices' input pins to the cells' 320 ps, which their

@@ -6,14 +6,14 @@
 # The spine is a long, low strip, so global placement puts an input
 # port's buffer near the centre of its loads, up to 150 um from the port.
 # The port's own driver then drives that wire, which took 78 ps at SS on
-# cmd_valid. The ports in TOP_PORT_BUFFERS feed the control logic of the
-# same cycle: cmd_valid the command clock gate's enable and the tracker's
-# outstanding count, cpl_ready the tracker's entry valids. Their budget
-# is half the cycle, and the command clock gate's clock pin is clocked
-# at the root side of the tree, well ahead of the registers. Their buffer
-# is therefore moved next to its port and given a strong drive, so that
-# the port's driver sees a short net and the buffer drives the long one;
-# repair_design and the later repairs buffer and size that net.
+# cmd_valid (run T13). The ports in TOP_PORT_BUFFERS feed control logic
+# in the cycle in which they arrive, with half the cycle as budget:
+# cmd_valid the acceptance (cmd_ready's next value, the command valid and
+# the idle status), cpl_ready the tracker's pop (head, entry valids and
+# the completion clock gate's enable). Their buffer is therefore moved
+# next to its port and given a strong drive, so that the port's driver
+# sees a short net and the buffer drives the long one; repair_design and
+# the later repairs buffer and size that net.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]

@@ -76,8 +76,6 @@ export TOP_PORT_BUFFERS      = cmd_valid cpl_ready
 # Room that the flow leaves on the inputs into the top's own logic, in ps
 # (fcu_top.sdc): flat timing reads their budget from a later reference.
 export TOP_FLOW_INPUT_MARGIN = 45
-# Room that the flow leaves on the scan outputs, in ps (fcu_top.sdc).
-export TOP_FLOW_SCAN_OUT_MARGIN = 30
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/supply_connect.tcl
 
 # --------------------------------------------------------------------------

@@ -125,11 +125,3 @@ set_input_delay  {*}$core -max 470 $scan_in
 set_input_delay  {*}$core -min 0   $scan_in
 set_output_delay {*}$core -max 470 $scan_out
 set_output_delay {*}$core -min 0   $scan_out
-
-# The flow alone gives the scan outputs TOP_FLOW_SCAN_OUT_MARGIN ps less
-# than their budget. The slices' chains leave them far from the die port,
-# and on run T14 the repairs, which judge them on wires estimated before
-# routing, left scan_out[17] 4.9 ps short at SS in sign-off.
-if {![info exists ::env(SIGNOFF_MODE)] && [info exists ::env(TOP_FLOW_SCAN_OUT_MARGIN)]} {
-  set_output_delay {*}$core -max [expr {470 + $::env(TOP_FLOW_SCAN_OUT_MARGIN)}] $scan_out
-}

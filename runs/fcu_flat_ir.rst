@@ -390,3 +390,19 @@ power check (commit e0d3127):
 
 The worst drops stand where run S10 and T12 put them. runs/fcu_ir_map.png
 is now this run's map.
+
+13 Run on the slice of run S12 and the final routed top of run T14
+==================================================================
+
+``make flat-ir flat-ir-record`` on the final views of slice run S12 and
+the final routed top of run T14 (variant vt2), with the top's own
+extraction and the activity of sign-off's power check (commit fe63d58):
+
+.. code-block:: text
+
+   load: slice 20.375 mW (14.000 mW in 4 SRAMs), top cells 2.191 mW, 8 slice copies, total 165.195 mW, scaled by 1.25
+   VDD  worst drop        10.25 mV   1.63 %  at (522.85, 196.43) um M4 in u_slice_3 (slice (125.41, 81.41))
+   VSS  worst drop        11.05 mV   1.75 %  at (64.48, 197.10) um M1 in u_slice_0 (slice (62.32, 82.08))
+   FLAT IR PASS: worst of VDD, VSS against 3 % at 1.25 times the load (31 s)
+
+runs/fcu_ir_map.png is now this run's map.

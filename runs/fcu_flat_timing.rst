@@ -477,3 +477,46 @@ As in section 12, every path inside the copies and across the slice
 boundary meets (boundary setup +27.1 ps at SS), and 34 paths from
 cmd_valid and cpl_ready miss setup at SS, by up to 32.2 ps into the
 command clock gate. No further ECO was run for them.
+
+14 Run on the final routed top of run T14 and slice run S12
+===========================================================
+
+``make flat-timing FLAT_JOBS=4 FLAT_OUT=build/flat_timing_t14a
+FLAT_TOP_DIR=build/orfs/results/asap7/fcu_top/t14a`` (commit 09b15c7;
+its timing scripts and the SDC as sign-off reads it are those of commit
+fe63d58) timed run T14's final
+database (variant vt2, copied aside as t14a while a later ECO attempt ran;
+its netlist and SPEF are those of the final top) with the final netlist
+and SPEF of slice run S12 in all eight copies:
+
+.. code-block:: text
+
+   mode   corner check     slice      top  boundary  violations s/t/b
+   func   SS     setup      13.2    -12.7     -12.7             0/0/1
+   func   SS     hold       22.6     27.3      25.4             0/0/0
+   func   TT     setup     243.7     46.9      46.9             0/0/0
+   func   TT     hold       17.5     17.0      11.6             0/0/0
+   func   FF     setup     367.0     80.1      80.1             0/0/0
+   func   FF     hold       12.7      3.4      -0.2             0/0/1
+   shift  SS     setup    9070.2   4514.3    4322.7             0/0/0
+   shift  SS     hold       22.6     27.3      25.4             0/0/0
+   shift  TT     setup    9300.7   4573.9    4459.8             0/0/0
+   shift  TT     hold       17.5     17.0      11.6             0/0/0
+   shift  FF     setup    9424.0   4607.1    4540.0             0/0/0
+   shift  FF     hold       12.7      3.4      -0.2             0/0/1
+   FLAT_TIMING FAIL
+
+No path inside the top misses any more: the 34 misses of section 13 from
+cmd_valid and cpl_ready are gone. Two paths across the boundary miss:
+
+.. code-block:: text
+
+   func SS setup  -12.7  u_slice_7/u_walker.g_bank[1].g_group[7].group_q[12]$_SDFF_PP0_/QN -> scan_out[17]
+   func FF hold    -0.2  lkp_addr[194] -> u_slice_6/u_lookup.input_address[2]$_DFF_P_/D
+   func FF hold     1.0  lkp_addr[66] -> u_slice_2/u_lookup.input_address[2]$_DFF_P_/D
+
+The first is slice 7's scan-out chain to its die port at the far end of
+the spine, which the top's sign-off reads at -4.0 ps (fcu_top_route.rst,
+section 13). The second is an L2 lookup input, whose net takes no cell
+at the top; slice run S12's violation round left that input's hold at
++4.8 ps in the slice's own sign-off, against +11.1 ps in run S11.

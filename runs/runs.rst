@@ -44,6 +44,9 @@ T12    fcu_top    sign-off       +6.6 ps     0          +4.9 ps    0         0  
 S11    fcu_slice  sign-off       +11.8 ps    0          +11.1 ps   0         0      3,627 um2    fcu_slice_s11
 T13    fcu_top    sign-off,      -2.9 ps     -4 ps      met        0         0      not read     fcu_top_route
                   failed
+S12    fcu_slice  sign-off       +11.6 ps    0          +4.8 ps    0         0      3,625 um2    fcu_slice_s12
+T14    fcu_top    sign-off,      -4.0 ps     -4 ps      +3.1 ps    0         0      1,427 um2    fcu_top_route
+                  failed
 =====  =========  =============  ==========  =========  =========  ========  =====  ===========  ===============
 
 Run S1 had SB_DEPTH 16, and run S2 and later have 12. Run T1 placed the top
@@ -265,3 +268,35 @@ Its sign-off then failed slack alone, setup -2.9 ps at SS from cmd_valid,
 and flat timing missed setup by 32.2 ps at SS from cmd_valid and
 cpl_ready (fcu_top_route.rst, section 12; fcu_flat_timing.rst, section
 13). It is not signed off.
+
+The RTL is now frozen at commit 8df053b, for a sign-off reason: run T13's
+sign-off missed setup by 2.9 ps at SS from cmd_valid, and flat timing by
+32.2 ps from cmd_valid and cpl_ready. Two changes take the late handshake
+inputs off those paths. The command register's clock gate is enabled by
+cmd_ready, a register, so the register takes cmd_data in every cycle in
+which the port is ready, and only the cycle after an acceptance reads it
+(commit 4ce595e). The tracker's count register follows alloc_valid and a
+registered copy of taken, and the outstanding count adds the one and takes
+off the other, so that neither port runs through the counter's carry chain
+in its cycle (commit 8df053b). The bench's 15 runs pass with the same
+figures, the top's mutants pass, and the four-state run of the RTL passes.
+
+Run S12 is the slice built again on an empty build folder with run S11's
+flow (fcu_slice_s12.rst); its results differ from run S11's. Its ECO left
+one routing miss, which a new round over the nets near it cleared, at the
+cost of hold: +4.8 ps at FF in its sign-off (commit 8df053b, with
+--record), SIGNOFF PASS with 27 checks.
+
+Run T14 is the top on the RTL of commit 8df053b against run S12's views
+(fcu_top_route.rst, section 13). The buffers of cmd_valid and cpl_ready
+stand at their ports with a strong drive from placement on, and the flow
+leaves 45 ps of room on the inputs into the top's logic, since flat
+timing counts their budget from a later reference. Its sign-off (commit
+fe63d58) failed two checks: output setup -4.0 ps at SS on scan_out[17],
+and clocks (six clock pins over 60 ps at TT, the tracker's head registers
+73 ps from the port-register mean). Every path from the handshake ports
+met, in sign-off (+55.7 ps) and in flat timing, which still missed setup
+by 12.7 ps on scan_out[17] and hold by 0.2 ps at FF on one L2 lookup
+input (fcu_flat_timing.rst, section 14). Flat IR passed at 1.63% and
+1.75% (fcu_flat_ir.rst, section 13). Two ECO attempts on scan_out[17]
+made it worse and are not in the final top.

@@ -87,18 +87,20 @@ $(ECO_REPORTS)/eco_figures.txt: $(ECO_RUN)/6_0_source.odb $(ECO_RUN)/6_final.gds
 # --------------------------------------------------------------------------
 # Second pass: variant 'eco2' from the routed variant 'eco'
 # --------------------------------------------------------------------------
-# Outside the build since run S11, whose first pass needs no second; the
-# final slice of run S10 (commit f37a28c) took it. The first pass's new
-# clock buffers can leave a few clock pins on a branch whose buffers stand
-# far from them. The same script and rules run
-# once more on its routed result, on 4 threads (run S8). In this pass
-# repair_timing crashed (signal 11) while repairing one endpoint inside its
-# setup margin, so the pass repairs setup only where it is missed and
-# removes no buffers (eco.tcl).
+# The first pass routes its changed nets and then a round over the nets
+# near any routing miss, with no timing repair after it. In run S12 that
+# left an L2 lookup input's hold at +4.8 ps at FF, which flat timing of
+# the die read at -0.2 ps. The same script and rules therefore run once
+# more on the routed and extracted result, as run S10's final slice did
+# (commit f37a28c). In such a pass repair_timing crashed (signal 11, run
+# S11) while repairing one endpoint inside its setup margin, so the pass
+# repairs setup only where it is missed and removes no buffers (eco.tcl).
+# It buffers only clock pins over 58 ps at TT, so that it leaves the
+# first pass's clock branches as they are unless a pin nears the limit.
 ECO2_RUN     = $(SLICE_WORK)/results/asap7/fcu_slice/eco2
 ECO2_REPORTS = $(SLICE_WORK)/reports/asap7/fcu_slice/eco2
-ECO2_SETTINGS = ECO_VARIANT=eco2 ECO_SOURCE=$(ECO_RUN)/6_final.odb ECO_CORES=4 \
-  ECO_EXTRA='SKIP_BUFFER_REMOVAL=1 ECO_SETUP_MISSED_ONLY=1'
+ECO2_SETTINGS = ECO_VARIANT=eco2 ECO_SOURCE=$(ECO_RUN)/6_final.odb ECO_CORES=6 \
+  ECO_EXTRA='SKIP_BUFFER_REMOVAL=1 ECO_SETUP_MISSED_ONLY=1 ECO_CLOCK_SLEW_TARGET=58'
 
 .PHONY: slice-eco2
 slice-eco2: slice-eco

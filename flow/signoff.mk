@@ -3,16 +3,15 @@
 # ==========================================================================
 
 # The final slice is the routed base run after its threshold-swap ECO
-# (make slice-eco-vt) and its routed ECO of new cells and changed nets
-# (make slice-eco). A second pass (make slice-eco2) is outside the build:
-# the final slice of run S10 (commit f37a28c) took it, and run S11 needs
-# none, since its first pass leaves no clock pin over the slew limit. Its views are copied to one
+# (make slice-eco-vt) and two passes of its routed ECO of new cells and
+# changed nets (make slice-eco, make slice-eco2); the second repairs hold
+# on the routed and extracted result of the first. Its views are copied to one
 # folder, which the top's flow, the top's sign-off and the project's
 # scripts read. The final top is the routed variant 'route' after its
 # threshold-swap ECO (make top-eco-vt), two passes of its routed timing
 # ECO (make top-eco, make top-eco2) and a last threshold swap (make
 # top-vt2), in the variant 'vt2'.
-SLICE_FINAL_RUN   = $(ECO_RUN)
+SLICE_FINAL_RUN   = $(ECO2_RUN)
 SLICE_VIEWS_FINAL = $(abspath build/slice_views)
 TOP_FINAL_VARIANT = route
 TOP_FINAL_RUN     = $(TOP_VT2_RUN)
@@ -30,7 +29,7 @@ TOP_FINAL = TOP_VARIANT=$(TOP_FINAL_VARIANT) SLICE_VIEWS=$(SLICE_VIEWS_FINAL)
 # top again from synthesis on a newer Liberty file, and make signoff run a
 # second time must find the top's stages done.
 .PHONY: slice-publish
-slice-publish: slice-eco
+slice-publish: slice-eco2
 	@mkdir -p $(SLICE_VIEWS_FINAL)
 	@for view in $(addprefix $(SLICE_FINAL_RUN)/,$(SLICE_PUBLISHED)) $(SLICE_RUN)/1_2_yosys.v $(SLICE_RUN)/2_floorplan.odb; do \
 	  cmp -s $$view $(SLICE_VIEWS_FINAL)/$$(basename $$view) || cp -v $$view $(SLICE_VIEWS_FINAL)/; \
@@ -40,7 +39,7 @@ slice-publish: slice-eco
 # config_backend.mk takes as SLICE_CLOCK_LATENCY.
 .PHONY: slice-latency
 slice-latency:
-	$(MAKE) --no-print-directory -f $(SLICE_MAKEFILE) slice-latency-run
+	$(MAKE) --no-print-directory -f $(SLICE_MAKEFILE) $(ECO2_SETTINGS) slice-latency-run
 
 .PHONY: slice-latency-run
 slice-latency-run:

@@ -7,13 +7,14 @@ design  = "designs/fcu_slice.json"
 
 # --------------------------------------------------------------------------
 # Layout: synthesis netlist of the flow and the final database after the
-# routed timing and clock ECO (make slice-eco), which starts from the
-# threshold-swap ECO (make slice-eco-vt)
+# second pass of the routed timing and clock ECO (make slice-eco2), which
+# starts from the first (make slice-eco) on the threshold-swap ECO (make
+# slice-eco-vt)
 # --------------------------------------------------------------------------
 
 [vars]
 synth_run = "build/orfs/results/asap7/fcu_slice/base"
-final_run = "build/orfs/results/asap7/fcu_slice/eco"
+final_run = "build/orfs/results/asap7/fcu_slice/eco2"
 
 [files]
 synth = "$synth_run/1_2_yosys.v"

@@ -56,7 +56,13 @@ foreach net [$block getNets] {
 # into those groups, and each group gets a buffer at its centre, a lone pin
 # one beside it; the placer moves a buffer that would sit on a bank to the
 # nearest free site.
+# The second pass (make slice-eco2) sets ECO_CLOCK_SLEW_TARGET close to
+# the limit: in run S13 its buffer for two pins at 52.9 ps, on a branch
+# whose first pass had already split it, left a pin at 63.1 ps once routed.
 set clock_slew_target 50.0
+if {[info exists ::env(ECO_CLOCK_SLEW_TARGET)]} {
+  set clock_slew_target $::env(ECO_CLOCK_SLEW_TARGET)
+}
 set clock_buffer      BUFx8_ASAP7_75t_L
 
 proc typical_slew {pin} {
@@ -123,6 +129,37 @@ dict for {key pins} $slow_pins {
   utl::info FLW 702 [format "%s (%s): %d clock pins behind eco_clkbuf_%d at (%.1f, %.1f)" \
     $net_name $side [llength $pins] $index $x $y]
   incr index
+}
+
+# --------------------------------------------------------------------------
+# Scan output drivers
+# --------------------------------------------------------------------------
+# The chains are stitched by the placement before the ports are placed, so
+# they end inside the slice, and the port buffer that the flow adds stays
+# beside the last flop: in run S12 the BUFx2 of scan_out[1] stood 154 um
+# from its pin and reached it at 121 ps of slew into the top's load. The
+# top wires the slices at the far ends of the spine to die ports at the
+# west edge within the half-cycle budget, so each scan output's driver is
+# made a BUFx12f, which drives that wire (31 ps sooner at the pin at SS
+# on run S12 with the slice's own load).
+set scan_out_buffer BUFx12f_ASAP7_75t_L
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]]} {
+    continue
+  }
+  set driver [[$bterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    utl::error FLW 720 "[$bterm getName] has no driving cell"
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {![string match BUF* $master]} {
+    utl::error FLW 721 "[$bterm getName] is driven by [$inst getName] ($master), not by a buffer"
+  }
+  if {$master ne $scan_out_buffer} {
+    replace_cell [$inst getName] $scan_out_buffer
+    utl::info FLW 722 "[$bterm getName]: [$inst getName] $master -> $scan_out_buffer"
+  }
 }
 
 # --------------------------------------------------------------------------

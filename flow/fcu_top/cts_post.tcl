@@ -226,6 +226,71 @@ estimate_parasitics -placement
 utl::info FLW 711 [format "%d delay buffers ahead of the divider gate removed, gate on %s, core_clk %.1f ps, cfg_clk %.1f ps at SS" \
   [llength $string] [$best getName] [mean_latency core_clk] [mean_latency cfg_clk]]
 
+# --------------------------------------------------------------------------
+# Far sinks to the nearest leaf
+# --------------------------------------------------------------------------
+# The tree builder can leave a few registers on a leaf far from its
+# buffer. In run T14 one leaf buffer at x = 89 um served the divider's
+# registers at x = 13 um and three registers of the tracker and queue 5 at
+# x = 170 um: their clock pins reached 104 ps of slew at TT, and the
+# tracker's head registers, on port paths, 73 ps after the port registers'
+# mean arrival at SS, while other leaves of the same tree had their
+# buffers within 10 um of them. A register clock pin more than
+# 30 um from its leaf buffer moves to the leaf of the same tree whose
+# buffer is nearest, where that is less than half as far.
+set far_limit [expr {30.0 * $dbu}]
+proc iterm_xy {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set leaves [dict create]
+foreach net [$block getNets] {
+  if {[regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> tree]} {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict lappend leaves $tree [list $net {*}[iterm_xy $driver]]
+    }
+  }
+}
+set far_moves 0
+dict for {tree entries} $leaves {
+  foreach entry $entries {
+    lassign $entry net dx dy
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"
+          || ![regexp {^(SDF|DFF|ICG)} [$master getName]]} {
+        continue
+      }
+      lassign [iterm_xy $iterm] x y
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$distance <= $far_limit} {
+        continue
+      }
+      set best ""
+      foreach other $entries {
+        lassign $other other_net ox oy
+        set other_distance [expr {abs($x - $ox) + abs($y - $oy)}]
+        if {$best eq "" || $other_distance < $best_distance} {
+          set best $other_net
+          set best_distance $other_distance
+        }
+      }
+      if {$best ne $net && $best_distance < $distance / 2} {
+        $iterm disconnect
+        $iterm connect $best
+        incr far_moves
+        utl::info FLW 717 [format "%s/CLK from %s (%.1f um) to %s (%.1f um)" \
+          [[$iterm getInst] getName] [$net getName] [expr {double($distance) / $dbu}] \
+          [$best getName] [expr {double($best_distance) / $dbu}]]
+      }
+    }
+  }
+}
+estimate_parasitics -placement
+utl::info FLW 718 [format "%d far clock pins moved to a nearer leaf, core_clk %.1f ps, cfg_clk %.1f ps at SS" \
+  $far_moves [mean_latency core_clk] [mean_latency cfg_clk]]
+
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

@@ -126,22 +126,54 @@ if {$step eq "typ"} {
       utl::info FLW 807 [format "%s %.1f ps at TT" [get_full_name $pin] $slew]
     }
   }
-  set index 0
-  dict for {net_name pins} $slow_pins {
-    set sum_x 0
-    set sum_y 0
+  # The slow pins of a net are split into groups of pins within 20 um of
+  # one another, each with its own buffer: in run T14 the six slow pins of
+  # one leaf lay in two groups 160 um apart, and one buffer between them
+  # left them at 94 ps.
+  set group_gap [expr {20.0 * $dbu}]
+  proc pin_groups {pins gap} {
+    set groups {}
     foreach pin $pins {
       lassign [pin_xy $pin] x y
-      incr sum_x $x
-      incr sum_y $y
+      set joined {}
+      set rest {}
+      foreach group $groups {
+        set near 0
+        foreach other $group {
+          lassign [pin_xy $other] ox oy
+          if {abs($x - $ox) + abs($y - $oy) <= $gap} {
+            set near 1
+            break
+          }
+        }
+        if {$near} {
+          lappend joined {*}$group
+        } else {
+          lappend rest $group
+        }
+      }
+      set groups [linsert $rest end [linsert $joined end $pin]]
     }
-    set x [expr {double($sum_x) / [llength $pins] / $dbu}]
-    set y [expr {double($sum_y) / [llength $pins] / $dbu}]
-    insert_buffer -buffer_cell $clock_buffer -load_pins $pins -location [list $x $y] \
-      -buffer_name eco_clkbuf_$index -net_name eco_clknet_$index
-    utl::info FLW 808 [format "%s: %d clock pins behind eco_clkbuf_%d at (%.1f, %.1f)" \
-      $net_name [llength $pins] $index $x $y]
-    incr index
+    return $groups
+  }
+  set index 0
+  dict for {net_name net_pins} $slow_pins {
+    foreach pins [pin_groups $net_pins $group_gap] {
+      set sum_x 0
+      set sum_y 0
+      foreach pin $pins {
+        lassign [pin_xy $pin] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set x [expr {double($sum_x) / [llength $pins] / $dbu}]
+      set y [expr {double($sum_y) / [llength $pins] / $dbu}]
+      insert_buffer -buffer_cell $clock_buffer -load_pins $pins -location [list $x $y] \
+        -buffer_name eco_clkbuf_$index -net_name eco_clknet_$index
+      utl::info FLW 808 [format "%s: %d clock pins behind eco_clkbuf_%d at (%.1f, %.1f)" \
+        $net_name [llength $pins] $index $x $y]
+      incr index
+    }
   }
   utl::info FLW 809 "$index clock buffers inserted"
 } elseif {$step eq "slow"} {

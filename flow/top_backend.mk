@@ -208,9 +208,20 @@ $(TOP_VT2_RUN)/6_0_vt_slow.odb: $(TOP_VT2_RUN)/6_0_source.odb $(TOP_DIR)/eco_vt.
 	$(TOP_VT2_ORFS) run CORNERS=slow ECO_STEP=slow \
 	  RUN_SCRIPT=$(abspath $(TOP_DIR)/eco_vt.tcl) RUN_LOG_NAME_STEM=6_0_vt_slow
 
-$(TOP_VT2_RUN)/6_1_fill.odb: $(TOP_VT2_RUN)/6_0_vt_slow.odb
+# The routing misses that sign-off found and the router's report did not
+# (route_misses.rpt) are routed again last, with the nets around them.
+TOP_ROUTE_MISSES = $(TOP_DIR)/route_misses.rpt
+TOP_VT2_REPORTS  = $(TOP_WORK)/reports/asap7/fcu_top/vt2
+
+$(TOP_VT2_RUN)/6_1_fill.odb: $(TOP_VT2_RUN)/6_0_vt_slow.odb $(TOP_ROUTE_MISSES) \
+                             flow/common/eco_violations.tcl flow/common/eco_route.tcl
 	$(TOP_VT2_ORFS) run CORNERS=fast ECO_STEP=fast \
 	  RUN_SCRIPT=$(abspath $(TOP_DIR)/eco_vt.tcl) RUN_LOG_NAME_STEM=6_0_vt_fast
+	mkdir -p $(TOP_VT2_REPORTS)
+	grep -v '^#' $(TOP_ROUTE_MISSES) > $(TOP_VT2_REPORTS)/5_route_drc_eco.rpt
+	$(TOP_VT2_ORFS) run CORNERS=slow ECO_VIOLATION_RADIUS=2 ECO_VIOLATION_ROUNDS=1 \
+	  RUN_SCRIPT=$(abspath flow/common/eco_violations.tcl) RUN_LOG_NAME_STEM=6_0_route_misses \
+	  || { rm -f $@; exit 1; }
 
 $(TOP_VT2_RUN)/6_final.gds: $(TOP_VT2_RUN)/6_1_fill.odb
 	$(TOP_VT2_ORFS) do-6_report do-gds

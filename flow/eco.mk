@@ -96,13 +96,11 @@ $(ECO_REPORTS)/eco_figures.txt: $(ECO_RUN)/6_0_source.odb $(ECO_RUN)/6_final.gds
 # S11) while repairing one endpoint inside its setup margin, so the pass
 # repairs setup only where it is missed and removes no buffers (eco.tcl).
 # It buffers only clock pins over 58 ps at TT, so that it leaves the
-# first pass's clock branches as they are unless a pin nears the limit,
-# and it puts a buffer beside each scan-output pin whose driver stands far
-# from it, and one halfway beyond 100 um (eco.tcl).
+# first pass's clock branches as they are unless a pin nears the limit.
 ECO2_RUN     = $(SLICE_WORK)/results/asap7/fcu_slice/eco2
 ECO2_REPORTS = $(SLICE_WORK)/reports/asap7/fcu_slice/eco2
 ECO2_SETTINGS = ECO_VARIANT=eco2 ECO_SOURCE=$(ECO_RUN)/6_final.odb ECO_CORES=6 \
-  ECO_EXTRA='SKIP_BUFFER_REMOVAL=1 ECO_SETUP_MISSED_ONLY=1 ECO_CLOCK_SLEW_TARGET=58 ECO_SCAN_OUT_PIN_BUFFER=1'
+  ECO_EXTRA='SKIP_BUFFER_REMOVAL=1 ECO_SETUP_MISSED_ONLY=1 ECO_CLOCK_SLEW_TARGET=58'
 
 .PHONY: slice-eco2
 slice-eco2: slice-eco

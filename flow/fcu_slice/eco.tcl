@@ -162,57 +162,6 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# The slice's views lump the wire between that driver and the pin into the
-# arc, and do not see the top's load through the wire's resistance: flat
-# timing of run S13 in run T15 read slice 7's scan_out[1] 67 ps later at
-# its top buffer than the top's sign-off through the views, and missed
-# scan_out[17] by 18.8 ps at SS where sign-off read +16.6 ps. With
-# ECO_SCAN_OUT_PIN_BUFFER set (the second pass, which reads the first's
-# routed extraction), a scan output whose driver stands more than 20 um
-# from its pin gets a second BUFx12f beside the pin, so that the long wire
-# ends on a buffer input inside the slice and the top's load sees a strong
-# driver at the pin. A probe of run S13 at SS with 30 fF on the port read
-# scan_out[1] 43.6 ps sooner with the pin buffer alone, and 52.6 ps sooner
-# with a buffer halfway as well.
-if {[info exists ::env(ECO_SCAN_OUT_PIN_BUFFER)] && $::env(ECO_SCAN_OUT_PIN_BUFFER)} {
-  set core [$block getCoreArea]
-  set pin_master [[ord::get_db] findMaster $scan_out_buffer]
-  foreach bterm [$block getBTerms] {
-    if {![string match scan_out* [$bterm getName]]} {
-      continue
-    }
-    set driver [[[$bterm getNet] getFirstOutput] getInst]
-    set pin_box [$bterm getBBox]
-    set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    lassign [$driver getLocation] dx dy
-    set distance [expr {abs($px - $dx) + abs($py - $dy)}]
-    if {$distance <= 20 * $dbu} {
-      continue
-    }
-    regsub -all {[^A-Za-z0-9]} [$bterm getName] _ tag
-    set x [expr {min(max($px - [$pin_master getWidth] / 2, [$core xMin]), [$core xMax] - [$pin_master getWidth])}]
-    set y [expr {min(max($py - [$pin_master getHeight] / 2, [$core yMin]), [$core yMax] - [$pin_master getHeight])}]
-    # insert_buffer on the port's net puts the buffer between its driver
-    # and the port, which keeps the net's name.
-    insert_buffer -buffer_cell $scan_out_buffer -net [[$bterm getNet] getName] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name eco_pinbuf_$tag -net_name eco_pinnet_$tag
-    set pin_buffer [[[$bterm getNet] getFirstOutput] getInst]
-    utl::info FLW 723 [format "%s: driver %s %.1f um from the pin, %s at (%.1f, %.1f)" \
-      [$bterm getName] [$driver getName] [expr {double($distance) / $dbu}] [$pin_buffer getName] \
-      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    # Beyond 100 um a third BUFx12f halfway splits the wire.
-    if {$distance > 100 * $dbu} {
-      set mx [expr {double($dx + $x) / 2 / $dbu}]
-      set my [expr {double($dy + $y) / 2 / $dbu}]
-      insert_buffer -buffer_cell $scan_out_buffer -load_pins [get_pins [$pin_buffer getName]/A] \
-        -location [list $mx $my] -buffer_name eco_midbuf_$tag -net_name eco_midnet_$tag
-      utl::info FLW 724 [format "%s: a buffer halfway at (%.1f, %.1f)" [$bterm getName] $mx $my]
-    }
-  }
-}
-
 # --------------------------------------------------------------------------
 # Port budgets against the changed tree
 # --------------------------------------------------------------------------

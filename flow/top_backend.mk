@@ -208,22 +208,15 @@ $(TOP_VT2_RUN)/6_0_vt_slow.odb: $(TOP_VT2_RUN)/6_0_source.odb $(TOP_DIR)/eco_vt.
 	$(TOP_VT2_ORFS) run CORNERS=slow ECO_STEP=slow \
 	  RUN_SCRIPT=$(abspath $(TOP_DIR)/eco_vt.tcl) RUN_LOG_NAME_STEM=6_0_vt_slow
 
-# Then the long wires to the scan outputs get repeaters halfway, which no
-# repair asks for since the slice's views read them too early
-# (eco_scan_repeaters.tcl). The routing misses that sign-off found and the
-# router's report did not (route_misses.rpt) are routed again last, with
-# the nets around them.
+# The routing misses that sign-off found and the router's report did not
+# (route_misses.rpt) are routed again last, with the nets around them.
 TOP_ROUTE_MISSES = $(TOP_DIR)/route_misses.rpt
 TOP_VT2_REPORTS  = $(TOP_WORK)/reports/asap7/fcu_top/vt2
 
 $(TOP_VT2_RUN)/6_1_fill.odb: $(TOP_VT2_RUN)/6_0_vt_slow.odb $(TOP_ROUTE_MISSES) \
-                             $(TOP_DIR)/eco_scan_repeaters.tcl \
                              flow/common/eco_violations.tcl flow/common/eco_route.tcl
 	$(TOP_VT2_ORFS) run CORNERS=fast ECO_STEP=fast \
 	  RUN_SCRIPT=$(abspath $(TOP_DIR)/eco_vt.tcl) RUN_LOG_NAME_STEM=6_0_vt_fast
-	$(TOP_VT2_ORFS) run CORNERS=slow SCAN_REPEATER_LENGTH=100 \
-	  RUN_SCRIPT=$(abspath $(TOP_DIR)/eco_scan_repeaters.tcl) RUN_LOG_NAME_STEM=6_0_scan_repeaters \
-	  || { rm -f $@; exit 1; }
 	mkdir -p $(TOP_VT2_REPORTS)
 	grep -v '^#' $(TOP_ROUTE_MISSES) > $(TOP_VT2_REPORTS)/5_route_drc_eco.rpt
 	$(TOP_VT2_ORFS) run CORNERS=slow ECO_VIOLATION_RADIUS=2 ECO_VIOLATION_ROUNDS=1 \

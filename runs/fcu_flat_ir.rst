@@ -406,3 +406,23 @@ extraction and the activity of sign-off's power check (commit fe63d58):
    FLAT IR PASS: worst of VDD, VSS against 3 % at 1.25 times the load (31 s)
 
 runs/fcu_ir_map.png is now this run's map.
+
+14 Run on the slice of run S13 and the final routed top of run T15
+==================================================================
+
+``make flat-ir flat-ir-record sram-power`` on the final views of slice
+run S13 and the final routed top of run T15 (variant vt2), with the top's
+own extraction and the activity of sign-off's power check (commit
+41e0b16):
+
+.. code-block:: text
+
+   load: slice 20.377 mW (14.000 mW in 4 SRAMs), top cells 2.190 mW, 8 slice copies, total 165.203 mW, scaled by 1.25
+   VDD  worst drop        10.25 mV   1.63 %  at (522.85, 196.43) um M4 in u_slice_3 (slice (125.41, 81.41))
+   VSS  worst drop        11.05 mV   1.75 %  at (64.48, 197.10) um M1 in u_slice_0 (slice (62.32, 82.08))
+   FLAT IR PASS: worst of VDD, VSS against 3 % at 1.25 times the load (28 s)
+   all SRAMs                                   14.000     68.7%      97.4%
+   SRAM POWER PASS: each SRAM counts 3.5 mW and no Liberty power
+
+The worst drops stay where section 13 found them, inside the slices.
+runs/fcu_ir_map.png is now this run's map.

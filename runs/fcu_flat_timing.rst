@@ -520,3 +520,55 @@ the spine, which the top's sign-off reads at -4.0 ps (fcu_top_route.rst,
 section 13). The second is an L2 lookup input, whose net takes no cell
 at the top; slice run S12's violation round left that input's hold at
 +4.8 ps in the slice's own sign-off, against +11.1 ps in run S11.
+
+15 Run on the final routed top of run T15 and slice run S13
+===========================================================
+
+``make flat-timing FLAT_JOBS=4 FLAT_OUT=build/flat_timing_t15
+FLAT_TOP_REPORT=build/signoff/fcu_top_t15b/report.json`` at commit
+41e0b16 timed run T15's final database (variant vt2) with the final
+netlist and SPEF of slice run S13 in all eight copies. The top's own
+figures in its last table come from the sign-off of the same database
+at commit af97249 (the database was built again at commit 41e0b16 and
+gave the same flow figures):
+
+.. code-block:: text
+
+   mode   corner check     slice      top  boundary  violations s/t/b
+   func   SS     setup      12.5    -18.8     -18.8             0/0/1
+   func   SS     hold       22.1     34.4      73.3             0/0/0
+   func   TT     setup     242.9     21.0      21.0             0/0/0
+   func   TT     hold       16.9     21.5      35.3             0/0/0
+   func   FF     setup     366.4     45.3      45.3             0/0/0
+   func   FF     hold       12.6      6.0       6.0             0/0/0
+   shift  SS     setup    9069.5   4508.2    4212.0             0/0/0
+   shift  SS     hold       22.1     34.4      73.3             0/0/0
+   shift  TT     setup    9299.9   4548.0    4361.4             0/0/0
+   shift  TT     hold       16.9     21.5      35.3             0/0/0
+   shift  FF     setup    9423.4   4572.3    4455.0             0/0/0
+   shift  FF     hold       12.6      6.0       6.0             0/0/0
+   FAIL: setup WNS -18.8 ps, TNS -18.8 ps [func SS]
+   FLAT_TIMING FAIL
+
+Every hold path meets: the L2 lookup input of section 14 is no longer
+among the worst, and the worst hold, +6.0 ps at FF, runs from slice 4's
+BIST result to the register block. One path misses:
+
+.. code-block:: text
+
+   func SS setup  -18.8  u_slice_7/u_walker.g_bank[1].g_group[7].group_q[12]$_SDFF_PP0_/QN -> scan_out[17]
+   func SS setup    6.0  u_slice_3/u_walker.g_bank[1].g_group[7].group_q[12]$_SDFF_PP0_/QN -> scan_out[9]
+
+The top's sign-off reads scan_out[17] at +16.6 ps through the slice's
+views. Along the path, flat timing reaches the first top buffer
+(place3505) at 871.0 ps and sign-off at 804.1 ps: the slice's chain 1
+ends on a flop whose output buffer stands 154 um from the pin, and the
+views lump that wire into the arc, so the top's load through the wire's
+resistance is not seen (154.5 ps from the buffer's output to place3505's
+output in flat timing, 45.5 ps from the pin in sign-off). Flat timing's
+reference register for the port budget is clocked 32.4 ps later than
+sign-off's, which takes back part of it. The two attempts to mend the
+path, a buffer beside the slice pin with one halfway (-30.2 ps) and
+repeaters on the top's wires (-19.5 ps, scan_out[9] -28.2 ps), are
+described in fcu_slice_s13.rst, section 4, and fcu_top_route.rst,
+section 14.

@@ -47,6 +47,8 @@ T13    fcu_top    sign-off,      -2.9 ps     -4 ps      met        0         0  
 S12    fcu_slice  sign-off       +11.6 ps    0          +4.8 ps    0         0      3,625 um2    fcu_slice_s12
 T14    fcu_top    sign-off,      -4.0 ps     -4 ps      +3.1 ps    0         0      1,427 um2    fcu_top_route
                   failed
+S13    fcu_slice  sign-off       +10.6 ps    0          +11.4 ps   0         0      3,626 um2    fcu_slice_s13
+T15    fcu_top    sign-off       +16.6 ps    0          +9.6 ps    0         0      1,445 um2    fcu_top_route
 =====  =========  =============  ==========  =========  =========  ========  =====  ===========  ===============
 
 Run S1 had SB_DEPTH 16, and run S2 and later have 12. Run T1 placed the top
@@ -300,3 +302,25 @@ by 12.7 ps on scan_out[17] and hold by 0.2 ps at FF on one L2 lookup
 input (fcu_flat_timing.rst, section 14). Flat IR passed at 1.63% and
 1.75% (fcu_flat_ir.rst, section 13). Two ECO attempts on scan_out[17]
 made it worse and are not in the final top.
+
+Run S13 is run S12's slice with a stronger scan-output driver and the
+second routed ECO pass back in the build (fcu_slice_s13.rst). The second
+pass repairs hold on the first pass's extraction, and every hold endpoint
+keeps +11.4 ps or more at FF in its sign-off (commit 68397d7, with
+--record), SIGNOFF PASS with 27 checks. A buffer beside each scan-output
+pin, tried in that pass, made the top's scan output slower and was taken
+out.
+
+Run T15 is the top from synthesis on the frozen RTL, with register clock
+pins far from their leaf buffer moved to the nearest leaf of the same
+tree and the ECO's clock buffers placed by groups of pins
+(fcu_top_route.rst, section 14). Its clock slew and port skew now meet.
+Sign-off found one M2 corner-spacing miss that the router had not
+reported; the last stage routes such listed misses again, and the top's
+sign-off then ended SIGNOFF PASS with 29 checks (with --record). Flat
+timing with run S13 meets every path but one: setup -18.8 ps at SS from
+slice 7's scan chain to scan_out[17], which the views read 35 ps better
+than flat timing (fcu_flat_timing.rst, section 15). Repeaters on the
+top's wires to the scan outputs made it worse and were taken out. Flat
+IR passed (fcu_flat_ir.rst, section 14).
+
